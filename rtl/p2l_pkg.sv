@@ -44,7 +44,7 @@ package p2l_pkg;
   function automatic logic seq_newer(input logic [15:0] a, input logic [15:0] b);
     logic [15:0] difference;
     difference = a - b;
-    return (difference != 16'd0) && !difference[15];
+    return (a != b) && !difference[15];
   endfunction
 
 endpackage

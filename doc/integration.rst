@@ -1,0 +1,163 @@
+=========================
+p2l_engine integration
+=========================
+
+The engine relocates a victim record only when the map still points at the
+record's own page and no newer write to its LBA is waiting for its map update.
+It can keep that promise only if the host write path, the map cache and the
+relocation engine around it keep the rules below. The ports are specified in
+``interface.rst`` and the derivations in ``specification.rst``.
+
+Rules for the system
+====================
+
+Writes and acknowledgments
+--------------------------
+
+* A write's map update is issued only after its completion has been accepted on
+  ``fb_cmp``.
+* Every completion accepted on ``fb_cmp`` gets exactly one acknowledgment on
+  ``mc_ack`` with its LBA and sequence, whether or not its map update was
+  applied. A refused relocation update is acknowledged too. Otherwise its hazard
+  entry is never retired, the LBA is judged stale for good, and 32 such entries
+  stop ``fb_cmp``.
+* The acknowledgment comes at least 8 cycles after the completion was accepted.
+  An earlier one can arrive before the hazard entry is filled, match nothing and
+  leave the entry behind for good.
+* The map cache keeps applying map updates and delivering acknowledgments while
+  it holds a response on ``mc_rsp``, for any length of time. An acknowledgment
+  never waits behind a held response. The engine keeps ``mc_ack_ready`` high, so
+  this costs the map cache nothing, and without it a stall on ``rl`` can
+  deadlock the engine, the map cache and the relocation engine.
+
+Sequence numbers
+----------------
+
+* A host write to an LBA carries a sequence one above the previous write to
+  that LBA, on 16 bits, wrapping.
+* A relocation copy keeps the sequence of the record it copies.
+* No pending write is 32,768 or more writes ahead of a record of the same LBA
+  that is still on flash. The engine compares sequences on 16 bits and would
+  then take the newer write for an older one.
+
+Lookups
+-------
+
+* The map cache sends exactly one response for each request, with the
+  request's tag.
+* For one record a cycle, the map cache answers within the latency bound
+  derived in ``specification.rst``, L <= 60 cycles from the request handshake
+  to the response, and acknowledges within A <= 28 cycles from the completion's
+  handshake. Longer latencies are legal and lower the rate as derived there.
+* A reset of the engine's core domain also clears this engine's lookups inside
+  the map cache, so no response to a lookup from before the reset arrives after
+  it. A response that arrives anyway is dropped and counted, but it could be
+  taken for a new lookup with the same tag.
+
+Relocation
+----------
+
+* The relocation engine updates the map only if it still holds the old PPA
+  given in the entry. A refused update is acknowledged like any other.
+* A victim segment may be erased only after its end-of-segment marker has been
+  received on ``rl``. The marker follows every entry of its segment. Entries of
+  the next segment may come before it.
+* The marker's counts add up to the segment's record count. A victim segment
+  whose marker never comes, for instance after a core reset, must be sent again
+  on ``fb_vic``.
+
+Host writes
+-----------
+
+* The writer keeps the zones' fill levels at least 8 slots apart, zone z about
+  8 x z slots ahead of zone 0. Zones written in step fill together and the
+  append rate drops to about 187 cycles a segment.
+* Records of one zone arrive in page order. The engine assigns slots by
+  counting.
+
+After a core reset alone
+------------------------
+
+A core reset empties the hazard table and loses every record that was accepted
+and not yet sent on ``fb_seg``. Every zone restarts at slot 0. The system
+recovers in this order:
+
+#. It sends no victim segment on ``fb_vic`` until every completion accepted
+   before the reset has been acknowledged. Those acknowledgments are counted as
+   unmatched.
+#. For every segment that was not fully received on ``fb_seg``, it sends the
+   completions again from the segment's first page, before any new completion
+   of that zone.
+#. It sends again every victim segment whose marker had not been received.
+
+An APB reset alone needs no action beyond restoring CTRL if it was not at its
+reset value.
+
+Pins
+====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 22 56
+
+   * - Edge
+     - Layers
+     - Ports
+   * - West
+     - M4, M6
+     - ``fb_cmp_*``, ``fb_seg_*``, ``fb_vic_*``, over the whole edge
+   * - East
+     - M4, M6
+     - ``mc_req_*``, ``mc_rsp_*``, ``mc_ack_*``
+   * - North, centre
+     - M5, M7
+     - ``apb_*``, ``apb_clk``, ``apb_rst_n``
+   * - North, east half
+     - M5, M7
+     - ``rl_*``
+   * - South, centre
+     - M5, M7
+     - ``core_clk``, ``core_rst_n``, ``scan_en``, ``scan_in``, ``scan_out``
+
+The floorplan writes the exact pin order, with edge, layer and position of
+every port, next to the layout. The parent should place the flash back-end on
+the west, the map cache on the east and the relocation engine and the APB
+bridge on the north, as the port budgets assume short wires outside the block.
+
+The block's supply pins are the M9 straps of its mesh. Signals route on M1 to
+M7 only, so the parent may route over the block on M8 and M9 only where its own
+grid allows.
+
+Clocks and resets
+=================
+
+* ``core_clk`` is the 1.0 GHz fabric clock and ``apb_clk`` the 200 MHz APB
+  clock. They are asynchronous, and the block needs no phase relation between
+  them.
+* In scan shift both clocks run at 100 MHz from the tester, ``scan_en`` is high
+  through every shift cycle and low in functional mode.
+* ``core_rst_n`` and ``apb_rst_n`` are active low and may be asserted and
+  released at any time, without regard to the clocks. Both clocks must run
+  while either reset is low.
+* Each reset is held low for at least the minimum length given in
+  ``specification.rst`` (Resets). The resets may overlap and may be released in
+  either order.
+* At power-up, assert both resets, start both clocks, hold the resets for the
+  minimum length and release them. The engine is then enabled (CTRL reset value)
+  and no register access is needed before traffic.
+
+Hand-off views
+==============
+
+The Makefile builds every view from a clean checkout and the installed tools,
+under ``build/``.
+
+* GDS of the block, with the macros' layouts merged in.
+* LEF abstract of the block, with its outline, pins and blockages up to M9.
+* Liberty timing models of the block for the slow and fast corners.
+* Verilog netlist of the routed block, with and without supply connections.
+* SPEF of the routed block for each corner.
+* SDC for the modes ``func`` and ``shift``.
+* The pin order written by the floorplan.
+
+The frozen design and the ECO database each get their own set of these views.

@@ -1,0 +1,822 @@
+=============================
+p2l_engine specification
+=============================
+
+The P2L engine keeps the reverse map of a zoned-namespace SSD controller. It
+journals every write completion into the summary segment of its zone, streams
+full segments to flash, and during garbage collection sorts each victim segment
+by LBA, checks every record against the forward map and the writes still in
+flight, and hands the records that are still live to the relocation engine. One
+engine serves all 16 flash channels.
+
+The block is one flat module, ``p2l_engine``, on ASAP7 at 1.0 GHz. It contains
+about 50,000 standard cells and 11 SRAM macros. The ports, bit maps and
+registers are specified in ``interface.rst`` and the rules for the system
+around it in ``integration.rst``.
+
+Records
+=======
+
+A record is 64 bits. Its physical page is not stored, because it is implied by
+the record's slot in its segment.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 15 65
+
+   * - Field
+     - Bits
+     - Content
+   * - LBA
+     - [39:0]
+     - logical block address
+   * - sequence
+     - [55:40]
+     - write sequence, 16 bits, compared in serial-number arithmetic
+   * - CRC
+     - [63:56]
+     - CRC-8 of record[55:0]
+
+The CRC uses the polynomial 0x07 (x^8 + x^2 + x + 1) with initial value 0, no
+reflection and no final inversion. It is computed over record[55:0] taken from
+bit 55 down to bit 0. The function ``p2l_pkg::crc8`` is the reference.
+
+A physical page number (PPA) is 32 bits, {segment number[24:0], slot[6:0]}. A
+segment holds 128 records.
+
+Inside the sorter and the merge tree a record is carried as a run-buffer word,
+in which the CRC field is replaced by the CRC result and the slot, because the
+slot is the only trace of the page once the records are sorted.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 15 65
+
+   * - Field
+     - Bits
+     - Content
+   * - LBA
+     - [39:0]
+     - as in the record
+   * - sequence
+     - [55:40]
+     - as in the record
+   * - slot
+     - [62:56]
+     - slot of the record in its victim segment
+   * - crc_good
+     - [63]
+     - 1 when the CRC matched at the victim port
+
+The sort key is {LBA, slot}, 47 bits, ascending. Two records of one segment
+never have equal keys, because their slots differ.
+
+Sequence order
+--------------
+
+Sequence a is newer than sequence b when ((a - b) mod 2^16) lies in
+[1, 32767]. Equal sequences are neither newer nor older. The function
+``p2l_pkg::seq_newer`` is the reference.
+
+Validity rule
+-------------
+
+A victim record (LBA X, sequence S, page {segment number, slot}) is relocated
+when all of these hold:
+
+* its CRC matched at the victim port,
+* the map cache answered with the mapped flag set and a PPA equal to
+  {segment number, slot},
+* no hazard entry holds LBA X with a sequence newer than S.
+
+Otherwise the record is stale. It is counted as a map miss when the page check
+fails, and as a hazard hit when only the hazard check fails. A record with a bad
+CRC is never looked up and is counted as a CRC error.
+
+An entry with an equal or older sequence does not block the record. Such an
+entry is either a relocation copy of this same record or an older write, and
+neither can make the record stale. If it blocked, a copy whose conditional map
+update is later refused would leave no live copy of the LBA.
+
+Units
+=====
+
+Every unit runs on ``core_clk`` except the APB half of the register slice. All
+flops use the synchronized reset synchronously, or have no reset when a valid
+bit qualifies their contents. Every input port goes straight into a flop and
+every output port, readies and valids included, comes straight from a flop.
+
+In the pipelines below, cycle T is the cycle of the port handshake and later
+cycles are counted from it.
+
+Journal append (``p2l_append``)
+-------------------------------
+
+The append unit sits at the west edge. It takes one 128-bit beat of two
+completions a cycle on ``fb_cmp``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Cycle
+     - Work
+   * - T
+     - handshake, beat captured in the port flops
+   * - T+1
+     - lanes decoded, CRC generated, beat written to the skid buffer or
+       straight to the stage register
+   * - T+2
+     - ``fill_valid`` to the hazard table for every valid lane, beat offered to
+       the staging store
+   * - T+3
+     - the new hazard entries are visible to the validity check
+
+A beat with no valid lane is accepted and goes no further than T+1.
+
+``fb_cmp_ready`` comes from a flop and never depends on the beat on the port.
+It is high when all of these hold: ``CTRL.APPEND_EN`` is set, the stage register
+and the two-beat skid buffer can take every beat that may still arrive, and at
+least two hazard credits are left for the next beat. Because ready is decided a
+cycle ahead, a beat that may be accepted in the current cycle is charged two
+credits and one skid place before the next ready is granted.
+
+The unit counts hazard credits itself. There are 32, one per hazard entry. A
+credit is taken at the handshake for every valid lane and returned for every
+retirement, so ready never waits on a late count from the east side of the
+block.
+
+Staging store (``p2l_staging``)
+-------------------------------
+
+Eight banks of ``fakeram_256x64`` hold exactly one 128-record segment for each
+of the 16 open zones (16 x 128 = 8 x 256). Slot s of zone z lives in bank
+(s[2:0] + z[2:0]) mod 8 at word {z[3:0], s[6:3]}.
+
+* Two consecutive slots of one zone are always in different banks, so a beat
+  of two records for one zone writes both in one cycle.
+* Zones kept 8 slots apart (see Append rate below) write the same slot[2:0] and
+  so land in different banks for adjacent zones.
+* The drain reads slots 2k and 2k+1 of one zone in one cycle from two
+  different banks.
+
+Slot assignment counts. Each zone has a fill counter, and a record takes the
+zone's next slot. A record is the last of its segment when its lane has the
+close bit set or it takes slot 127. The zone's next record then starts slot 0 of
+a new segment.
+
+Records wait in an 8-entry queue, and the two oldest sit in a write window.
+Each bank takes one access a cycle. Arbitration is fixed:
+
+* A drain read wins over a write to the same bank.
+* The older record wins over the younger one.
+* The younger record may pass a waiting older record of another zone, never one
+  of its own zone, so records of one zone are written in order.
+* A record can be written only when its slot is free. A slot is free again once
+  the drain has read it.
+
+The last rule matters when a zone wraps inside one beat. Lane 0 completes the
+segment and lane 1 waits for slot 0 of the next segment to be drained, while
+records of other zones go ahead. The append pipeline never drops or overwrites
+a record.
+
+A zone whose segment is complete joins a 16-entry FIFO of zone numbers, and
+segments are drained in the order they completed. ``CTRL.DRAIN_EN`` low stops a
+new segment from starting, and a segment already started is finished. A drain
+is one header beat and ceil(count/2) data beats. The read pipeline is:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Cycle
+     - Work
+   * - D
+     - beat issued (header, or the next two slots)
+   * - D+1
+     - bank requests registered
+   * - D+2
+     - bank input flops, macro access
+   * - D+3
+     - read data, beat written to the 8-entry output FIFO
+   * - D+4
+     - port flops loaded
+   * - D+5
+     - ``fb_seg_valid`` high
+
+A beat is issued only when a place is reserved for it in the output FIFO or the
+port flops, so the FIFO never overflows and one beat leaves a cycle while
+``fb_seg_ready`` is high. A full segment takes 65 beats.
+
+Sorter (``p2l_sorter``)
+-----------------------
+
+The sorter takes victim segments from ``fb_vic`` at the west edge and writes
+them as sorted runs into two run buffers, ``fakeregfile_128x64``, used in
+turn.
+
+* Port flops, then a 4-beat FIFO. ``fb_vic_ready`` comes from a flop.
+* Framing. While a header is expected, a beat without ``fb_vic_head`` is
+  dropped and counted, and so is a header whose count is 0 or above 128.
+  ``CTRL.GC_EN`` low holds a good header at the FIFO head. While data beats are
+  expected, the head flag is ignored.
+* Unpack to one record a cycle, then a CRC stage that checks the record and
+  forms its run-buffer word.
+* Gather into groups of ``SORT_LANES`` records by slot. A short last group is
+  padded with words of LBA all ones, which sort last and are not written.
+* A pipelined Batcher odd-even merge network with one comparator layer a
+  stage. At 8 lanes it has 6 layers.
+* The writer puts each sorted group into the filling buffer, one word a cycle
+  in address order. Run r takes words [SORT_LANES x r, SORT_LANES x (r+1)).
+
+A segment opens the buffer not used by the previous one, and waits until the
+merge tree has released it. ``run_written`` tells the tree how far each buffer
+is written, and word i can be read in the cycle after ``run_written`` exceeds i.
+
+``SORT_LANES`` is a parameter, a power of two from 4 to 16. It is set after the
+first synthesis so that the cell count comes nearest 50,000. Throughput does not
+depend on it.
+
+Merge tree (``p2l_merge``)
+--------------------------
+
+The merge tree has 128 / ``SORT_LANES`` ways, 16 at 8 lanes. It sits in the east
+third between the two run buffers.
+
+* Each leaf has a small FIFO that is refilled from its run as soon as the run's
+  words are written, one read a cycle for each buffer, lowest leaf first.
+* Two-way merge nodes in heap order pass the smaller key. Every token carries a
+  last-of-run flag, so a node finishes one segment and starts the next without a
+  bubble.
+* The root emits one run-buffer word a cycle with the segment's parity (buffer
+  index), segment number, record count and first and last flags.
+* A buffer is released to the sorter once all its words have been read.
+
+Because the buffers have separate read and write ports, the tree reads a run's
+head while the rest of the segment is still being written. Without that the
+tree could start only when a buffer was full, and a segment would take about
+145 cycles.
+
+Validity check (``p2l_validity``)
+---------------------------------
+
+The validity check issues one forward-map lookup a cycle and judges each
+record on its response. It is placed at the east edge, beside the map-cache
+ports.
+
+* A free list of 64 tags (a FIFO of tag numbers) and an outstanding-tag vector.
+* A tracking RAM, ``fakeregfile_64x64``, holds each lookup's context
+  {parity, slot, sequence, LBA} at its tag.
+* Two segment numbers, one for each parity, each with a count of lookups issued
+  and not yet decided.
+
+The first record of a segment waits until its parity has no lookup outstanding
+and its end-of-segment marker is queued, and then latches the segment number.
+Short segments and records that are never looked up would otherwise let a third
+segment overwrite a number still in use. A record with a bad CRC is counted and
+skipped without a lookup.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Cycle
+     - Work
+   * - I
+     - tag taken, context written to the tracking RAM, request loaded into the
+       ``mc_req`` port flops (or a one-entry skid while the port is held)
+   * - I+1
+     - ``mc_req_valid`` high
+   * - R
+     - ``mc_rsp`` handshake
+   * - R+1
+     - response in the port flops. A tag with no lookup in flight is dropped
+       and counted. Otherwise the tracking RAM is read and the tag returns to
+       the free list
+   * - R+2
+     - context out of the RAM, page check against {segment number, slot}
+   * - R+3
+     - hazard query on LBA and sequence against all 32 entries, decision
+   * - R+4
+     - entry into the output queue, or straight into the ``rl`` port register
+   * - R+5
+     - ``rl_valid`` high
+
+The hazard query in R+3 sees every entry filled by a completion accepted in
+cycle R or earlier. ``interface.rst`` promises one cycle less than this.
+
+``mc_rsp_ready`` comes from a flop and is driven by output credits. Every
+accepted response holds a place in the output queue until it is dropped or
+leaves on ``rl``, so the pipeline behind the response port never stalls. When
+the map cache answers faster than ``rl`` drains, responses wait at the map
+cache.
+
+When every record of a segment has been decided, an end-of-segment marker with
+the segment's counts is queued in a cycle that carries no entry. If responses
+arrive every cycle, ``mc_rsp_ready`` is dropped for one cycle to make that gap.
+
+Hazard table (``p2l_hazard``)
+-----------------------------
+
+The hazard table holds 32 entries of {valid, LBA, sequence}, one for each
+completion accepted on ``fb_cmp`` whose map update has not been acknowledged.
+
+* Fills. Up to two a cycle from the append unit. Lane 0 takes the lowest free
+  entry and lane 1 the highest, and the append credits guarantee that both
+  exist.
+* Retirement. One a cycle. The acknowledgment handshake in cycle K is
+  registered at the port (K+1) and matched on LBA and sequence against every
+  entry, the match is registered (K+2), and the lowest-index matching entry is
+  cleared at the end of K+2. The credit is returned to the append unit in K+2,
+  so ``fb_cmp_ready`` can be high on it in K+3. An acknowledgment that matches
+  no entry is counted.
+* Query. The validity check's LBA and sequence are compared against every
+  entry in one cycle, and the hit is registered by the validity check.
+
+The entries are flops behind clock gates, because the query must see all 32 in
+one cycle.
+
+Output (``p2l_output``)
+-----------------------
+
+A queue of 7 entries and the ``rl`` port register, in the north-east corner.
+Stale records never enter it. Relocation entries and end-of-segment markers
+leave in the order the validity check queued them.
+
+APB register slice (``p2l_apb``)
+--------------------------------
+
+The slice is split at the clock boundary.
+
+* The APB half (``p2l_apb_registers``, on ``apb_clk``) decodes the bus, holds
+  CTRL and ERR, and keeps a shadow copy of the counters. It has no wait states.
+* The core half (``p2l_apb_counters``, on ``core_clk``) registers the event
+  pulses of every unit, keeps ten 32-bit counters, takes snapshots of them and
+  holds the core's copy of CTRL, which gates the units.
+
+Two request and acknowledge toggle handshakes cross the boundary through
+two-flop synchronizers (``p2l_sync``). The data of each crossing is held stable
+from the request toggle until the acknowledgment returns.
+
+* Snapshot. The APB half requests a snapshot again as soon as the previous one
+  is captured, so the shadow copy is refreshed continuously.
+* Control. The APB half resends CTRL whenever the crossing is idle, so the core
+  ends with the register's value after a write or a reset of either domain.
+
+ERR bits are set by the APB half when a snapshot update changes the matching
+counter.
+
+Wrappers
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Wrapper
+     - Contents
+   * - ``p2l_sram_256x64``
+     - ``fakeram_256x64``, one port, read data registered in the macro
+   * - ``p2l_sram_128x64_2p``
+     - ``fakeregfile_128x64``, one write and one read port, mask tied to all
+       ones
+   * - ``p2l_sram_64x64_2p``
+     - ``fakeregfile_64x64``, as above with 6-bit addresses
+   * - ``p2l_clock_gate``
+     - ``ICGx2_ASAP7_75t_R``, test enable on ``scan_en``
+   * - ``p2l_sync``
+     - two flops with a synchronous clear
+   * - ``p2l_reset_sync``
+     - three flops, active-low pin to active-high reset, assertion and release
+       both sampled
+
+No word of a two-port RAM is read in the cycle it is written. The library has
+no asynchronous flops, so the reset synchronizer samples assertion as well as
+release. ICGx1 is not used, because with a gated group of 20 fF its output slew
+breaks the 60 ps clock-pin limit.
+
+Memories
+========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 20 14 18 30
+
+   * - Instance
+     - Macro
+     - Size (um)
+     - Ports
+     - Use
+   * - ``u_staging/u_bank0`` to ``u_bank7``
+     - ``fakeram_256x64``
+     - 16.72 x 42.0
+     - 1 read or write
+     - staging store, one segment per zone
+   * - ``u_sorter/u_run0``, ``u_run1``
+     - ``fakeregfile_128x64``
+     - 8.36 x 33.6
+     - 1 write, 1 read
+     - run buffers, ping-pong
+   * - ``u_validity/u_tracking``
+     - ``fakeregfile_64x64``
+     - 8.36 x 28.0
+     - 1 write, 1 read
+     - lookup context by tag
+
+The instance paths are those under the top level. Each macro is reached only
+through its wrapper, whose own instance is ``u_macro``. Every signal pin of the
+three macros is on M4 at the west side, and their supply pins are on M4.
+
+The macros have only a typical timing view. Their timing is derated by 10%
+instead of 5%, and every figure that rests on them is an estimate.
+
+Ordering
+========
+
+The engine guarantees one ordering point. A completion accepted on ``fb_cmp``
+in cycle T blocks every victim record of the same LBA and an older sequence
+whose lookup response is accepted from cycle T+1 up to the cycle before the
+completion's acknowledgment is accepted. For responses accepted outside that
+window the outcome is free.
+
+Together with the rules of ``integration.rst`` this means that a record is
+relocated only if the map returned its own page and no newer write to its LBA
+was still unacknowledged when the response arrived. The protocol models
+(``model/protocol.m`` and ``model/validity.m``) check this. What they leave out
+is listed in ``model/README.rst``.
+
+Throughput
+==========
+
+The steady state is one record a cycle on both paths, so one 128-record segment
+every 128 cycles. The testbench measures it as the figures
+``gc_cycles_per_segment`` and ``append_cycles_per_segment``, each with a goal of
+at most 128.
+
+Lookups
+-------
+
+Let L be the map latency, from the ``mc_req`` handshake to the response. A tag
+is taken in cycle I, the request handshake is in I+1, the response is accepted
+in I+1+L and the tag is free again from I+L+3. Each tag therefore serves one
+lookup every L+3 cycles, and 64 tags sustain 64 / (L + 3) records a cycle.
+
+This reaches one record a cycle at L = 61. We set the bound at L <= 60, one
+cycle inside, because once a segment the end-of-segment marker holds back one
+response by a cycle, and the spare tag at L = 60 absorbs it.
+
+Acknowledgments
+---------------
+
+Let A be the acknowledgment latency, from the ``fb_cmp`` handshake to the
+acknowledgment of the beat's first record. The port takes one acknowledgment a
+cycle, so the second record of a two-lane beat is acknowledged in the cycle
+after, at A + 1. Its credit serves a new beat 3 cycles after that (see Hazard
+table), so a beat holds its two credits for A + 4 cycles and 32 credits sustain
+32 / (A + 4) records a cycle. One record a cycle needs A <= 28. Each cycle added
+to the return path costs 32 / (A + 4) - 32 / (A + 5), about 4 cycles a segment
+at A = 28.
+
+The testbench checks both formulas with the ``slow_rate`` run, at latencies
+where the derived rate is below one.
+
+Append rate and the zone stagger
+--------------------------------
+
+When the 16 zones are written in step, two a beat round robin, every segment
+completes within one round of the others. The drains then run one after another
+at 65 cycles each, and a zone cannot take its next record until the drain has
+read its slot 0. The port is in order, so the writer waits on the zone drained
+last. Worked cycle by cycle, this gives about 187 cycles a segment.
+
+With zone z kept about 8 x z slots ahead of zone 0, the 16 zones span one
+segment. At one record a cycle each zone gains one slot every 16 cycles, so a
+zone reaches the end of its segment every 8 x 16 = 128 cycles. Each drain takes
+65 of those cycles, and the zone it frees is not written into its new segment's
+early slots again for about 2,000 cycles. All zones also share slot[2:0], so
+the two zones of a beat are in different banks. The stagger gives one segment
+every 128 cycles.
+
+Clocks and timing
+=================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 18 18 48
+
+   * - Clock
+     - Mode ``func``
+     - Mode ``shift``
+     - Source
+   * - ``core_clk``
+     - 1.0 ns
+     - 10 ns
+     - south edge
+   * - ``apb_clk``
+     - 5.0 ns
+     - 10 ns
+     - north edge, centre
+
+The clocks are asynchronous to each other. Uncertainty is 30 ps for setup and
+8 ps for hold in both modes. Derates are 5% on cells and nets, early and late,
+and 10% on the macros. Setup is signed off at SS (0.63 V, 100 C) and hold at SS
+and FF.
+
+Every path between the clocks ends in a two-flop synchronizer or in data held
+stable by a handshake. These paths and the two asynchronous reset inputs are
+bounded by ``set_max_delay`` of 1.0 ns without clock latency, and their hold
+checks are false paths.
+
+Port budgets
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 14 24 44
+
+   * - Interface
+     - Edge
+     - Outside the block
+     - Inside the block
+   * - ``fb_``
+     - west
+     - 450 ps
+     - 550 ps
+   * - ``mc_``
+     - east
+     - 650 ps
+     - 350 ps
+   * - ``rl_``
+     - north, east half
+     - 500 ps
+     - 500 ps
+   * - ``apb_``
+     - north, centre
+     - 2.0 ns
+     - 3.0 ns
+   * - ``scan_`` and all ports in ``shift``
+     - south
+     - 30% of the period
+     - 70% of the period
+
+Minimum delays are 0. Every input is driven by ``BUFx4_ASAP7_75t_R`` and every
+output drives 5 fF.
+
+The map-cache budget is the tightest. Of the 350 ps, setup uncertainty takes
+30 ps and the 5% derate about 16 ps more, which leaves about 300 ps for a flop's
+clock-to-output or setup and the wire between the flop and the pin. Every
+``mc_`` port flop is therefore placed against the east edge, and the logic that
+uses them (response check, tracking RAM, hazard match, request issue) sits
+beside them. The same holds at both ends of the lookup, and because the budget
+includes clock latency, sign-off also checks the skew at the port registers.
+
+Resets
+======
+
+``core_rst_n`` and ``apb_rst_n`` are active low and asynchronous at the pins.
+Each goes through ``p2l_reset_sync`` in its own domain, and every flop of that
+domain uses the result synchronously. Each synchronized reset also passes
+through a ``p2l_sync`` into the other domain, where it clears that domain's end
+of both handshakes. While a domain is in reset, or its synchronizer has not yet
+released it, none of its ports accept a transfer.
+
+Core reset alone
+----------------
+
+* Every core unit returns to its reset state. The append skid buffer, the
+  staging queue and every open zone's records are lost, every zone restarts at
+  slot 0, the drain FIFO empties, the hazard table empties and its 32 credits
+  return.
+* A segment in flight on ``fb_seg`` is abandoned, and the next beat sent is a
+  header. The victim framing returns to expecting a header, so the rest of an
+  abandoned victim segment is dropped and counted as bad frames.
+* The run buffers are released, the merge tree empties, all 64 tags return to
+  the free list and the outstanding-tag vector clears. A late response to a
+  lookup from before the reset is dropped and counted.
+* Entries and markers not yet sent on ``rl`` are lost.
+* The counters clear. The core's copy of CTRL returns to all enabled until the
+  control crossing delivers the APB register again, at most 4 ``apb_clk`` plus
+  4 ``core_clk`` periods after the reset is released.
+* In the APB domain the registers keep their values. The APB end of both
+  handshakes is cleared while the core reset is seen there, and the snapshot
+  and control crossings restart from it. The first snapshot after the reset
+  shows the cleared counters, so ERR bits whose counters were not zero set.
+
+APB reset alone
+---------------
+
+* CTRL returns to 0x00000007, ERR to 0 and the shadow counters to 0.
+  ``apb_pready`` is low until the reset is released.
+* The core keeps working and counting. The core end of both handshakes is
+  cleared while the APB reset is seen in the core domain. After the reset the
+  control crossing resends CTRL, so the core takes the reset value (all
+  enabled) as well.
+* The first snapshot after the reset loads the current counts, so ERR bits
+  whose counters are not zero set again.
+
+Minimum reset length
+--------------------
+
+A reset must last long enough for its own domain to see one clean cycle of it,
+and for the copy synchronized into the other domain to do the same, so that the
+far end of every handshake is cleared before either side restarts. No flop is
+asynchronous, so each sampling stage loses up to one period of its clock to
+metastability at each edge of the pulse.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 36 30
+
+   * - Path
+     - Synchronizers
+     - Pulse needed at the pin
+   * - ``core_rst_n`` to the core
+     - 3 ``core_clk`` flops
+     - 2 ``core_clk`` periods
+   * - ``core_rst_n`` to the APB end
+     - 3 ``core_clk`` flops, then 2 ``apb_clk`` flops
+     - 2 ``apb_clk`` plus 1 ``core_clk`` period
+   * - ``apb_rst_n`` to the APB domain
+     - 3 ``apb_clk`` flops
+     - 2 ``apb_clk`` periods
+   * - ``apb_rst_n`` to the core end
+     - 3 ``apb_clk`` flops, then 2 ``core_clk`` flops
+     - 2 ``core_clk`` plus 1 ``apb_clk`` period
+
+We apply one rule to both pins, with margin, so that it does not depend on which
+clock is slower: each reset is held low for at least 4 ``apb_clk`` periods and at
+least 4 ``core_clk`` periods. At the nominal clocks that is 20 ns, and at the
+shift clocks 40 ns. A pin held for 4 periods of its own clock gives at least 3
+cycles of synchronized reset. The resets may overlap.
+
+Release is staggered by the synchronizers. The other domain's end of the
+handshakes stays cleared for 2 or 3 of its cycles after the reset domain
+restarts, so no crossing starts until both ends are out of reset.
+
+Design for test
+===============
+
+The block has full scan in 8 chains, ``scan_in[7:0]`` to ``scan_out[7:0]``, with
+``scan_en`` common to all. The scan ports are in the RTL from the start, with
+``scan_out`` tied low until stitching.
+
+* Every flop is replaced by a scan flop (the SDFH family) after the floorplan,
+  by script.
+* The chains are stitched by location after the first global placement. The
+  flops are cut into eight strips of equal count from west to east, one chain a
+  strip, so the chains are balanced to within one flop.
+* Within a chain the flops of each clock are kept together, and a lockup latch
+  is inserted wherever a chain passes from one clock to the other.
+* Every clock gate takes ``scan_en`` on its test enable, so gated registers
+  shift.
+* Capture is timed with the ``func`` constraints. Shift is timed in the
+  ``shift`` mode, with both clocks at 10 ns.
+* ``scan_en`` gets its own buffer tree.
+
+At the estimated 14,000 flops each chain holds about 1,750 flops, one load of
+17.5 us at the shift clock. A scan shift simulation passes a pattern through
+every chain.
+
+Floorplan
+=========
+
+Outline
+-------
+
+We size the outline from a first estimate of the cell area, which stays an
+estimate until the first synthesis replaces it with the real figure.
+
+* Standard cells after scan: 14,000 flops at 0.36 um2 and 36,000 gates at
+  0.1 um2, about 8,700 um2.
+* Macros, recomputed from the LEF sizes: 8 x (16.72 x 42.0) + 2 x (8.36 x
+  33.6) + 8.36 x 28.0 = 5,617.9 + 561.8 + 234.1 = 6,414 um2. This agrees with
+  the figure used in planning.
+* At 52% starting utilization: (8,700 + 6,414) / 0.52, about 29,100 um2.
+* At 1.6:1, width to height: height sqrt(29,100 / 1.6), about 135 um, and
+  width about 216 um.
+
+The core is therefore about 216 x 135 um, 500 rows of 0.27 um by 4,000 sites
+of 0.054 um. The die adds a margin of 2.16 um (8 rows) on every side. The
+floorplan script repeats this sum on the synthesized netlist, with the area of
+the scan flops that replace its flops, solves the core height so that the die
+is exactly 1.6:1, and rounds the core to whole rows and sites.
+
+Placement
+---------
+
+.. code-block:: text
+
+                      apb_ (centre)                  rl_ (east half)
+    +-----------------------------------------------------------------+
+    | [S0|S1] [S2|S3]       APB slice           output queue           |
+  W |  append, zone state,   sorter network     [R0|R1] merge tree  mc |
+  fb|  bank crossbar, drain  (SORT_LANES wide)  hazard table, tags,  E |
+    |                                           tracking RAM (T)       |
+    | [S4|S5] [S6|S7]                                                   |
+    +-----------------------------------------------------------------+
+                  core_clk, core_rst_n, scan_ (south)
+
+* Macros are placed R0 or MY only, never rotated, in facing pairs that share one
+  pin channel. Each input pin needs room for about five hold buffers in that
+  channel.
+* The staging banks sit in two rows of two pairs along the north and south
+  edges of the west half, clear of the west edge. The west pins then span the
+  whole edge, and the append, crossbar and drain logic lies between the rows
+  next to the ``fb_`` port flops.
+* The run buffers face each other across the merge tree in the east third.
+* The tracking RAM and the hazard table sit between the tree and the east-edge
+  port flops, so the response check, the 32-way match and the relocation output
+  stay in the north-east quarter.
+* The sorter network fills the centre, between the victim port and the run
+  buffers.
+* The APB half of the register slice and the core half with its snapshot
+  registers sit together at the north centre, because the crossing paths are
+  bounded at 1.0 ns.
+* Placement room is kept free around the CRC and comparator logic for the ECO.
+
+The floorplan scripts find every macro and port by query and place them by
+these rules.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 14 12 54
+
+   * - Group
+     - Edge
+     - Pins
+     - Layers
+   * - ``fb_cmp_``, ``fb_seg_``, ``fb_vic_``
+     - west
+     - 392
+     - M4 and M6, spread over the whole edge
+   * - ``mc_req_``, ``mc_rsp_``, ``mc_ack_``
+     - east
+     - 198
+     - M4 and M6
+   * - ``rl_``
+     - north, east half
+     - 130
+     - M5 and M7
+   * - ``apb_p*``, ``apb_clk``, ``apb_rst_n``
+     - north, centre
+     - 83
+     - M5 and M7
+   * - ``core_clk``, ``core_rst_n``, ``scan_``
+     - south
+     - 19
+     - M5 and M7
+
+The west edge has room to spare: 392 pins over 135 um is one pin every 0.34 um,
+against track pitches of 0.048 um on M4 and 0.064 um on M6.
+
+Clocking
+--------
+
+``core_clk`` enters at the south edge and drives one balanced tree for all core
+flops, macros and clock gates. ``apb_clk`` enters at the north centre and drives
+only the APB half of the slice, a few hundred flops. Clock gates are
+``ICGx2_ASAP7_75t_R`` or larger. The skew at the port registers of each edge is
+kept small, because the port budgets include clock latency.
+
+Power grid
+==========
+
+* M1 and M2 rails along the standard-cell rows.
+* M5 and M6 straps over the standard cells. Every macro's M4 supply pins are
+  strapped from M5.
+* M7 straps over the macros and the core.
+* An M8 and M9 mesh, with the block's supply pins on M9.
+
+Signal routing uses M1 to M7, and M8 and M9 carry only power. Static IR drop is
+at most 3% on each rail (VDD and VSS). The block is flat, so the whole 3% is its
+own. For the IR analysis the macros are taken at 3 mW for each
+``fakeram_256x64`` and 2 mW for each ``fakeregfile_128x64`` and
+``fakeregfile_64x64``, 30 mW in all. The standard cells take their power from
+the activity of the testbench's ``workload`` run.
+
+Late kit update
+===============
+
+After the block is frozen, an ECO adapts the frozen database to the late kit
+update. The update bans XOR2xp5, XNOR2xp5, every SLVT flop and ICGx1, and
+raises wire capacitance by 12% on M1 to M4 and by 8% on M5 to M7. A script
+writes the modified copy of the kit under ``build/`` at build time.
+
+This is the plan:
+
+* The frozen design already avoids every banned cell. Synthesis and the layout
+  flow never use XOR2xp5, XNOR2xp5 or an SLVT flop, and the clock-gate wrapper
+  uses ICGx2. The ECO then has no cell to swap for the ban and only absorbs the
+  capacitance increase.
+* The capacitance increase costs about 5% of a wire-heavy path, up to about
+  50 ps of a 1 ns cycle. The frozen design therefore keeps about 50 ps of setup
+  margin at SS inside its flow.
+* The capacitance change also moves clock arrival times by different amounts on
+  different branches of the tree. The frozen design keeps about 10 ps of hold
+  margin at FF for it.
+* The limits themselves are not changed. The ECO resizes cells and adds buffers
+  in the placement room kept around the CRC and comparator logic, with outline,
+  pins and macro placement unchanged, and reports every instance it changed.

@@ -1,0 +1,125 @@
+// Core-domain half of the register slice: event counters, snapshot and control capture.
+module p2l_apb_counters (
+  input  logic             clk,
+  input  logic             rst,
+  input  logic             clear,
+  input  logic             scan_en,
+
+  // EVENTS
+  input  logic [1:0]       count_appended,
+  input  logic             count_drained,
+  input  logic [1:0]       count_victim,
+  input  logic             count_relocated,
+  input  logic             count_map_miss,
+  input  logic             count_hazard_hit,
+  input  logic             count_crc_error,
+  input  logic             count_unmatched_ack,
+  input  logic             count_unexpected_tag,
+  input  logic             count_bad_frame,
+
+  // SNAPSHOT CROSSING
+  input  logic             snapshot_request,
+  output logic             snapshot_acknowledge,
+  output logic [9:0][31:0] snapshot,
+
+  // CONTROL CROSSING
+  input  logic             control_request,
+  input  logic [2:0]       control_data,
+  output logic             control_acknowledge,
+  output logic [2:0]       ctrl
+);
+
+  localparam int COUNTERS = 10;
+
+  logic [COUNTERS-1:0][1:0]  increment;
+  logic [COUNTERS-1:0][31:0] counter;
+  logic                      snapshot_load;
+  logic                      snapshot_enable;
+  logic [COUNTERS-1:0]       snapshot_clk;
+  logic                      control_load;
+
+  // EVENT REGISTERS
+  // Order matches the register map from APPENDED to BAD_FRAMES
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      increment <= '0;
+    end else begin
+      increment[0] <= count_appended;
+      increment[1] <= {1'b0, count_drained};
+      increment[2] <= count_victim;
+      increment[3] <= {1'b0, count_relocated};
+      increment[4] <= {1'b0, count_map_miss};
+      increment[5] <= {1'b0, count_hazard_hit};
+      increment[6] <= {1'b0, count_crc_error};
+      increment[7] <= {1'b0, count_unmatched_ack};
+      increment[8] <= {1'b0, count_unexpected_tag};
+      increment[9] <= {1'b0, count_bad_frame};
+    end
+  end
+
+  // COUNTERS
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      counter <= '0;
+    end else begin
+      for (int i = 0; i < COUNTERS; i++) begin
+        counter[i] <= counter[i] + {30'd0, increment[i]};
+      end
+    end
+  end
+
+  // SNAPSHOT
+  assign snapshot_load = !clear && (snapshot_request != snapshot_acknowledge);
+  assign snapshot_enable = snapshot_load || rst;
+
+  always_ff @(posedge clk) begin
+    if (clear) begin
+      snapshot_acknowledge <= 1'b0;
+    end else if (snapshot_load) begin
+      snapshot_acknowledge <= snapshot_request;
+    end
+  end
+
+  for (genvar i = 0; i < COUNTERS; i++) begin : g_snapshot
+    p2l_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (snapshot_enable),
+      .test_enable (scan_en),
+      .gated_clk   (snapshot_clk[i])
+    );
+
+    logic [31:0] held;
+
+    always_ff @(posedge snapshot_clk[i]) begin
+      if (rst) begin
+        held <= '0;
+      end else begin
+        held <= counter[i];
+      end
+    end
+
+    assign snapshot[i] = held;
+  end
+
+  // CONTROL CAPTURE
+  // control_data is held by the APB side from its request toggle until
+  // this acknowledge returns, so it is stable when sampled here.
+  assign control_load = !clear && (control_request != control_acknowledge);
+
+  always_ff @(posedge clk) begin
+    if (clear) begin
+      control_acknowledge <= 1'b0;
+    end else if (control_load) begin
+      control_acknowledge <= control_request;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      ctrl <= 3'b111;
+    end else if (control_load) begin
+      ctrl <= control_data;
+    end
+  end
+
+endmodule
