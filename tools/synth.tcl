@@ -1,0 +1,44 @@
+# Synthesis of p2l_engine: gatesyn script, run from the project root by tools/tools.mk
+# Arguments: output folder, thread count
+set out [lindex $argv 0]
+set threads [lindex $argv 1]
+set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+
+set_thread_count $threads
+
+# LIBRARIES, SLOW CORNER
+# LVT first, so flops and clock cells come from it; RVT and SLVT give the timer other choices
+foreach flavour {LVT RVT SLVT} {
+  read_liberty $lib_dir/asap7sc7p5t_INVBUF_${flavour}_SS_nldm_220122.lib.gz
+  read_liberty $lib_dir/asap7sc7p5t_SIMPLE_${flavour}_SS_nldm_211120.lib.gz
+  read_liberty $lib_dir/asap7sc7p5t_AO_${flavour}_SS_nldm_211120.lib.gz
+  read_liberty $lib_dir/asap7sc7p5t_OA_${flavour}_SS_nldm_211120.lib.gz
+  read_liberty $lib_dir/asap7sc7p5t_SEQ_${flavour}_SS_nldm_220123.lib
+}
+read_liberty $lib_dir/fakeram_256x64.lib
+read_liberty $lib_dir/fakeregfile_128x64.lib
+read_liberty $lib_dir/fakeregfile_64x64.lib
+
+# CELLS THAT MAY NOT BE USED
+# Flops without a scan twin, latches, negative-edge and asynchronous cells are barred.
+# The late kit update bans XOR2xp5, XNOR2xp5, ICGx1 and every SLVT flop, so the
+# frozen netlist already avoids them.
+set_dont_use [list \
+  DFFHQx4_* DFFLQ* DFFASRHQNx1_* DHLx* DLLx* SDF* \
+  ICGx1_* XOR2xp5_* XNOR2xp5_* \
+  DFF*_ASAP7_75t_SL ICG*_ASAP7_75t_SL ]
+
+# DESIGN
+read_rtl -top p2l_engine {*}$::env(P2L_RTL_FILES)
+
+# Registers keep their names and polarity, so sign-off and equivalence pair them one to one
+set_register_policy keep
+set_keep_registers
+set_design_rules -same_polarity
+
+read_sdc -read_dir /opt/signoff constraints/p2l_engine_func.sdc
+
+synthesize -effort medium -stages $out/stages
+report_results
+report_cell_usage
+write_netlist $out/p2l_engine.v

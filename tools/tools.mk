@@ -1,0 +1,18 @@
+# In-house tool commands, included by the project Makefile
+
+SYNTH_TOOL := gatesyn
+PNR_TOOL := laypnr
+SIM_TOOL := poppy
+EQUIV_TOOL := eqcheck
+
+# synthesis: $(call synthesize,OUTPUT_FOLDER)
+synthesize = P2L_RTL_FILES="$(RTL_FILES)" gatesyn tools/synth.tcl $(1) $(THREADS) > $(1)/synth.log 2>&1
+
+# layout: $(call layout,SCRIPT,LOG)
+layout = laypnr -no_splash -exit -threads $(THREADS) -log $(2) $(1) > /dev/null
+
+tool_versions:
+	@gatesyn --version
+	@laypnr --version
+	@poppy --version
+	@eqcheck --version
