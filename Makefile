@@ -1,0 +1,36 @@
+# Build of p2l_engine from RTL to the hand-off views
+
+THREADS ?= 8
+export FLOW_HOME ?= /opt/orfs/flow
+export PDK_ROOT ?= /opt/pdk
+
+include tools/tools.mk
+
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
+
+.PHONY: all synth bench model signoff ci clean FORCE
+all: synth
+
+# Rewrite the stamp $(1) only when the content of the files $(2) changes, so
+# a stage reruns on changed inputs and not on newer dates
+define stamp
+@mkdir -p $(dir $(1))
+@sha256sum $(2) > $(1).new
+@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
+endef
+
+# SYNTHESIS
+SYNTH_INPUTS := $(RTL_FILES) design.json constraints/p2l_engine_func.sdc tools/synth.tcl
+
+build/synth/inputs.sha: FORCE
+	$(call stamp,$@,$(SYNTH_INPUTS))
+
+build/synth/p2l_engine.v: build/synth/inputs.sha
+	@mkdir -p $(@D)
+	$(call synthesize,$(@D))
+	@grep -E "FLOW-04[012]" $(@D)/synth.log || true
+
+synth: build/synth/p2l_engine.v
+
+clean:
+	rm -rf build/synth build/layout build/tb build/model
