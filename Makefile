@@ -32,5 +32,7 @@ build/synth/p2l_engine.v: build/synth/inputs.sha
 
 synth: build/synth/p2l_engine.v
 
+include flow/layout.mk
+
 clean:
 	rm -rf build/synth build/layout build/tb build/model

@@ -63,8 +63,8 @@ set_output_delay {*}$core_outside -max 500 [p2l_ports rl_* output]
 set_output_delay {*}$core_outside -min 0 [p2l_ports rl_* output]
 
 # APB, NORTH
-set_input_delay {*}$apb_outside -max 2000 [p2l_ports apb_* input]
-set_input_delay {*}$apb_outside -min 0 [p2l_ports apb_* input]
+set_input_delay {*}$apb_outside -max 2000 [p2l_ports apb_p* input]
+set_input_delay {*}$apb_outside -min 0 [p2l_ports apb_p* input]
 set_output_delay {*}$apb_outside -max 2000 [p2l_ports apb_* output]
 set_output_delay {*}$apb_outside -min 0 [p2l_ports apb_* output]
 

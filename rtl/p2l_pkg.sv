@@ -26,16 +26,23 @@ package p2l_pkg;
   localparam int RUN_CRC_GOOD_BIT = 63;
 
   // CRC-8, polynomial 0x07, initial value 0, bit 55 first
+  // Each CRC bit is the parity of a fixed set of data bits, written out so that
+  // synthesis builds balanced XOR trees instead of the serial division.
+  localparam logic [55:0] CRC_MASK [8] = '{
+    56'h77298cd0ad51c1,
+    56'h997a9571f7f243,
+    56'h45dca63342b547,
+    56'h8bb94c66856a8e,
+    56'h177298cd0ad51c,
+    56'h2ee5319a15aa38,
+    56'h5dca63342b5470,
+    56'hbb94c66856a8e0
+  };
+
   function automatic logic [7:0] crc8(input logic [55:0] data);
     logic [7:0] crc;
-    logic feedback;
-    crc = 8'h00;
-    for (int i = 55; i >= 0; i--) begin
-      feedback = crc[7] ^ data[i];
-      crc = {crc[6:0], 1'b0};
-      if (feedback) begin
-        crc = crc ^ 8'h07;
-      end
+    for (int bit_index = 0; bit_index < 8; bit_index++) begin
+      crc[bit_index] = ^(data & CRC_MASK[bit_index]);
     end
     return crc;
   endfunction

@@ -1,0 +1,389 @@
+source [file join [file dirname [info script]] settings.tcl]
+
+set floorplan_def $layout_dir/1_scan.def
+set placed_def $layout_dir/3_place.def
+if {[info exists ::env(P2L_CHECK_DEF)]} {
+  set placed_def [file normalize $::env(P2L_CHECK_DEF)]
+}
+
+set failures 0
+proc fail {message} {
+  incr ::failures
+  puts "FAIL $message"
+}
+proc pass {message} {
+  puts "ok   $message"
+}
+
+proc load_def {path} {
+  set db [odb::dbDatabase_create]
+  foreach lef [list $::tech_lef {*}$::cell_lefs {*}$::macro_lefs] {
+    odb::read_lef $db $lef
+  }
+  set chip [odb::read_def [$db getTech] $path]
+  if {$chip eq "NULL"} {
+    error "cannot read $path"
+  }
+  return [$chip getBlock]
+}
+proc um {block value} { expr {double($value) / [$block getDbUnitsPerMicron]} }
+proc box_um {block box} {
+  list [um $block [$box xMin]] [um $block [$box yMin]] [um $block [$box xMax]] [um $block [$box yMax]]
+}
+proc core_box {block} {
+  set rows [$block getRows]
+  set box [[lindex $rows 0] getBBox]
+  lassign [box_um $block $box] llx lly urx ury
+  foreach row $rows {
+    lassign [box_um $block [$row getBBox]] x1 y1 x2 y2
+    set llx [expr {min($llx, $x1)}]
+    set lly [expr {min($lly, $y1)}]
+    set urx [expr {max($urx, $x2)}]
+    set ury [expr {max($ury, $y2)}]
+  }
+  list $llx $lly $urx $ury
+}
+proc is_tap {master} {
+  expr {[$master getType] eq "CORE_WELLTAP" || [string match TAPCELL* [$master getName]]}
+}
+
+# UTILIZATION AT THE FLOORPLAN
+set block [load_def $floorplan_def]
+lassign [core_box $block] llx lly urx ury
+set core_area [expr {($urx - $llx) * ($ury - $lly)}]
+set used 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set used [expr {$used + [um $block [$master getWidth]] * [um $block [$master getHeight]]}]
+}
+set utilization [expr {$used / $core_area}]
+if {abs($utilization - $core_utilization) > 0.015} {
+  fail [format "utilization at the floorplan %.1f%%, target %.0f%%" [expr {100 * $utilization}] [expr {100 * $core_utilization}]]
+} else {
+  pass [format "utilization at the floorplan %.1f%% (target %.0f%%)" [expr {100 * $utilization}] [expr {100 * $core_utilization}]]
+}
+lassign [box_um $block [$block getDieArea]] die_llx die_lly die_urx die_ury
+set aspect [expr {($die_urx - $die_llx) / ($die_ury - $die_lly)}]
+if {abs($aspect - $die_aspect) > 0.02} {
+  fail [format "die aspect %.3f, target %.2f" $aspect $die_aspect]
+} else {
+  pass [format "die %.3f x %.3f um, aspect %.3f" [expr {$die_urx - $die_llx}] [expr {$die_ury - $die_lly}] $aspect]
+}
+
+# PLACED DESIGN
+set block [load_def $placed_def]
+lassign [core_box $block] llx lly urx ury
+lassign [box_um $block [$block getDieArea]] die_llx die_lly die_urx die_ury
+set row_height [um $block [[[lindex [$block getRows] 0] getSite] getHeight]]
+set site_width [um $block [[[lindex [$block getRows] 0] getSite] getWidth]]
+
+# MACROS
+set macros {}
+set cells {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macros $inst
+  } else {
+    lappend cells $inst
+  }
+}
+if {[llength $macros] != 11} {
+  fail "[llength $macros] macros, 11 expected"
+}
+set bad 0
+foreach inst $macros {
+  set name [$inst getName]
+  set orient [$inst getOrient]
+  lassign [box_um $block [$inst getBBox]] x1 y1 x2 y2
+  if {$orient ni {R0 MY}} {
+    fail "macro $name is $orient, only R0 and MY keep its pins on a vertical edge"
+    incr bad
+  }
+  if {$x1 < $llx - 1e-6 || $y1 < $lly - 1e-6 || $x2 > $urx + 1e-6 || $y2 > $ury + 1e-6} {
+    fail "macro $name lies outside the core"
+    incr bad
+  }
+  set column [expr {($x1 - $llx) / $site_width}]
+  set row [expr {($y1 - $lly) / $row_height}]
+  if {abs($column - round($column)) > 1e-3 || abs($row - round($row)) > 1e-3} {
+    fail "macro $name is off the placement grid"
+    incr bad
+  }
+  if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+    fail "macro $name is not fixed"
+    incr bad
+  }
+}
+if {!$bad} {
+  pass "[llength $macros] macros R0 or MY, inside the core, on the grid and fixed"
+}
+
+# KEEP-OUTS
+set intruders 0
+foreach macro $macros {
+  lassign [box_um $block [$macro getBBox]] x1 y1 x2 y2
+  set x1 [expr {$x1 - $macro_halo + 1e-6}]
+  set y1 [expr {$y1 - $macro_halo + 1e-6}]
+  set x2 [expr {$x2 + $macro_halo - 1e-6}]
+  set y2 [expr {$y2 + $macro_halo - 1e-6}]
+  foreach inst $cells {
+    lassign [box_um $block [$inst getBBox]] cx1 cy1 cx2 cy2
+    if {$cx2 > $x1 && $cx1 < $x2 && $cy2 > $y1 && $cy1 < $y2} {
+      if {$intruders < 5} {
+        fail "cell [$inst getName] lies within $macro_halo um of macro [$macro getName]"
+      }
+      incr intruders
+    }
+  }
+}
+if {$intruders} {
+  fail "$intruders cells inside macro keep-outs"
+} else {
+  pass "no cell within $macro_halo um of a macro"
+}
+
+# PIN SIDES
+set bad 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  set name [$bterm getName]
+  set pins [$bterm getBPins]
+  if {![llength $pins]} {
+    fail "port $name has no pin"
+    incr bad
+    continue
+  }
+  set pin_box [lindex [[lindex $pins 0] getBoxes] 0]
+  set layer [[$pin_box getTechLayer] getName]
+  lassign [box_um $block $pin_box] x1 y1 x2 y2
+  set edge ""
+  if {$x1 <= $die_llx + 1e-3} { set edge west }
+  if {$x2 >= $die_urx - 1e-3} { set edge east }
+  if {$y1 <= $die_lly + 1e-3} { set edge south }
+  if {$y2 >= $die_ury - 1e-3} { set edge north }
+  set wanted ""
+  foreach {prefix side} $pin_prefix_edges {
+    if {[string match ${prefix}* $name]} {
+      set wanted $side
+      break
+    }
+  }
+  if {$wanted eq ""} {
+    fail "port $name has no edge in the settings"
+    incr bad
+  } elseif {$edge ne $wanted} {
+    fail "port $name is on the '$edge' edge, not $wanted"
+    incr bad
+  } elseif {$layer ni [dict get $pin_layers $edge]} {
+    fail "port $name is on $layer, not on [dict get $pin_layers $edge]"
+    incr bad
+  } elseif {[string match rl_* $name] && $x1 < ($die_llx + $die_urx) / 2} {
+    fail "port $name is not on the east half of the north edge"
+    incr bad
+  }
+}
+if {!$bad} {
+  pass "signal ports on their edges and layers"
+}
+
+# SCAN CHAINS
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+proc clock_port {net} {
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [$bterm getName]
+      }
+    }
+    set driver [driver_of $net]
+    if {$driver eq ""} {
+      return ""
+    }
+    set inst [$driver getInst]
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      set net [[$inst findITerm CLK] getNet]
+      continue
+    }
+    set inputs {}
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend inputs $iterm
+      }
+    }
+    if {[llength $inputs] != 1} {
+      return ""
+    }
+    set net [[lindex $inputs 0] getNet]
+  }
+  return ""
+}
+proc is_repeater {inst} {
+  regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]
+}
+# The next element of a chain: a scan input, a lockup latch or a scan output, reached through
+# repair buffers and inverters only
+proc chain_successors {net} {
+  set found {}
+  set nets [list $net]
+  set seen {}
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    if {$net eq "NULL" || [dict exists $seen [$net getName]]} continue
+    dict set seen [$net getName] 1
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "OUTPUT" && [string match scan_out* [$bterm getName]]} {
+        lappend found [list port [$bterm getName]]
+      }
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set pin [[$iterm getMTerm] getName]
+      set master [[$inst getMaster] getName]
+      if {[string match SDFH* $master] && $pin eq "SI"} {
+        lappend found [list flop $inst]
+      } elseif {[string match DLL* $master] && $pin eq "D"} {
+        lappend found [list lockup $inst]
+      } elseif {[is_repeater $inst]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal]} {
+            lappend nets [$output getNet]
+          }
+        }
+      }
+    }
+  }
+  return $found
+}
+
+set flops {}
+foreach inst $cells {
+  set master [[$inst getMaster] getName]
+  if {[string match SDFH* $master]} {
+    dict set flops [$inst getName] 0
+  } elseif {[regexp {^(DFF|DH)} $master]} {
+    fail "[$inst getName] ($master) is a flop without scan"
+  }
+}
+set lengths {}
+set bad 0
+for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
+  set bterm [$block findBTerm "scan_in\[$chain\]"]
+  if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+    fail "scan_in\[$chain\] is not connected"
+    incr bad
+    continue
+  }
+  set net [$bterm getNet]
+  set length 0
+  set clock ""
+  set latched 0
+  set last ""
+  while 1 {
+    set next [chain_successors $net]
+    if {[llength $next] != 1} {
+      fail "chain $chain forks or stops after $length flops ([llength $next] successors)"
+      incr bad
+      break
+    }
+    lassign [lindex $next 0] kind item
+    if {$kind eq "port"} {
+      if {$item ne "scan_out\[$chain\]"} {
+        fail "chain $chain ends on $item"
+        incr bad
+      }
+      break
+    }
+    if {$kind eq "lockup"} {
+      set latched 1
+      set net [[$item findITerm Q] getNet]
+      continue
+    }
+    set name [$item getName]
+    if {[dict get $flops $name]} {
+      fail "flop $name is on more than one chain"
+      incr bad
+      break
+    }
+    dict set flops $name 1
+    set flop_clock [clock_port [[$item findITerm CLK] getNet]]
+    if {$clock ne "" && $flop_clock ne $clock && !$latched} {
+      fail "chain $chain passes from $clock to $flop_clock at $name without a lockup latch"
+      incr bad
+    }
+    set clock $flop_clock
+    set latched 0
+    set last $item
+    incr length
+    set net [[$item findITerm QN] getNet]
+  }
+  lappend lengths $length
+}
+set unchained 0
+dict for {name seen} $flops {
+  if {!$seen} {
+    incr unchained
+  }
+}
+if {$unchained} {
+  fail "$unchained of [dict size $flops] scan flops are on no chain"
+} elseif {!$bad} {
+  set spread [expr {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths]}]
+  if {$spread > 1} {
+    fail "chain lengths $lengths differ by $spread"
+  } else {
+    pass "$scan_chain_count chains of $lengths flops hold all [dict size $flops] scan flops"
+  }
+}
+
+# ROUTING LAYERS
+set tech [[$block getDataBase] getTech]
+set top [[$tech findLayer $signal_layer_max] getRoutingLevel]
+set limit [[$tech findLayer M7] getRoutingLevel]
+if {$top > $limit} {
+  fail "signal routing reaches $signal_layer_max, above M7"
+} elseif {[lsort $power_only_layers] ne {M8 M9}} {
+  fail "power-only layers are $power_only_layers, not M8 and M9"
+} else {
+  pass "signal routing on $signal_layer_min to $signal_layer_max, M8 and M9 for power"
+}
+set bad 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  foreach pin [$bterm getBPins] {
+    foreach box [$pin getBoxes] {
+      if {[[$box getTechLayer] getRoutingLevel] > $limit} {
+        fail "port [$bterm getName] has a pin on [[$box getTechLayer] getName]"
+        incr bad
+      }
+    }
+  }
+}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [[$box getTechLayer] getName] in $power_only_layers} {
+        fail "signal net [$net getName] has a special wire on [[$box getTechLayer] getName]"
+        incr bad
+      }
+    }
+  }
+}
+if {!$bad} {
+  pass "no signal pin or special wire above M7"
+}
+
+if {$failures} {
+  puts "check_floorplan: $failures failures"
+  exit 1
+}
+puts "check_floorplan: passed"

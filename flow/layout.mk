@@ -1,0 +1,61 @@
+# Layout through placement, included by the project Makefile after tools/tools.mk
+
+LAYOUT_DIR := build/layout
+LAYOUT_LOGS := $(LAYOUT_DIR)/logs
+OPENROAD ?= openroad
+export LAYOUT_THREADS := $(THREADS)
+
+FLOORPLAN_INPUTS := build/synth/p2l_engine.v constraints/p2l_engine_func.sdc \
+  flow/settings.tcl flow/floorplan.tcl flow/scan_insert.tcl
+PDN_INPUTS := flow/settings.tcl flow/pdn.tcl
+PLACE_INPUTS := constraints/p2l_engine_func.sdc flow/settings.tcl flow/place.tcl flow/scan_stitch.tcl
+
+.PHONY: floorplan pdn place picture check-floorplan
+
+# Runs one layout script and shows the end of its log when it fails
+define layout_stage
+@mkdir -p $(LAYOUT_LOGS)
+$(call layout,$(1),$(LAYOUT_LOGS)/$(2).log) || { tail -n 30 $(LAYOUT_LOGS)/$(2).log; exit 1; }
+endef
+
+# FLOORPLAN AND SCAN FLOPS
+$(LAYOUT_DIR)/floorplan.sha: $(FLOORPLAN_INPUTS) FORCE
+	$(call stamp,$@,$(FLOORPLAN_INPUTS))
+
+$(LAYOUT_DIR)/1_floorplan.odb: $(LAYOUT_DIR)/floorplan.sha
+	$(call layout_stage,flow/floorplan.tcl,1_floorplan)
+
+$(LAYOUT_DIR)/1_scan.odb: $(LAYOUT_DIR)/1_floorplan.odb
+	$(call layout_stage,flow/scan_insert.tcl,1_scan)
+
+floorplan: $(LAYOUT_DIR)/1_scan.odb
+
+# POWER GRID
+$(LAYOUT_DIR)/pdn.sha: $(PDN_INPUTS) FORCE
+	$(call stamp,$@,$(PDN_INPUTS))
+
+$(LAYOUT_DIR)/2_pdn.odb: $(LAYOUT_DIR)/1_scan.odb $(LAYOUT_DIR)/pdn.sha
+	$(call layout_stage,flow/pdn.tcl,2_pdn)
+
+pdn: $(LAYOUT_DIR)/2_pdn.odb
+
+# PLACEMENT AND SCAN CHAINS
+$(LAYOUT_DIR)/place.sha: $(PLACE_INPUTS) FORCE
+	$(call stamp,$@,$(PLACE_INPUTS))
+
+$(LAYOUT_DIR)/3_place.odb: $(LAYOUT_DIR)/2_pdn.odb $(LAYOUT_DIR)/place.sha
+	$(call layout_stage,flow/place.tcl,3_place)
+
+place: $(LAYOUT_DIR)/3_place.odb
+
+# PICTURE AND FLOORPLAN CHECK
+# The picture is drawn by OpenROAD from the DEF, without a window
+$(LAYOUT_DIR)/3_place.png: $(LAYOUT_DIR)/3_place.odb flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit flow/picture.tcl > $(LAYOUT_LOGS)/picture.log 2>&1
+
+picture: $(LAYOUT_DIR)/3_place.png
+
+check-floorplan: $(LAYOUT_DIR)/3_place.odb
+	$(OPENROAD) -no_init -exit flow/check_floorplan.tcl > $(LAYOUT_LOGS)/check_floorplan.log 2>&1 || \
+	  { grep -E "^(FAIL|check)" $(LAYOUT_LOGS)/check_floorplan.log; exit 1; }
+	@grep -E "^(ok|check)" $(LAYOUT_LOGS)/check_floorplan.log

@@ -1,0 +1,33 @@
+source [file join [file dirname [info script]] settings.tcl]
+
+# The stage to draw and the picture's name may be given in the environment
+set stage 3_place
+if {[info exists ::env(P2L_PICTURE_STAGE)]} {
+  set stage $::env(P2L_PICTURE_STAGE)
+}
+set picture $layout_dir/$stage.png
+if {[info exists ::env(P2L_PICTURE)]} {
+  set picture [file normalize $::env(P2L_PICTURE)]
+}
+
+foreach lef [list $tech_lef {*}$cell_lefs {*}$macro_lefs] {
+  read_lef $lef
+}
+read_def $layout_dir/$stage.def
+
+# The supply grid hides the cells. Its wires and pins are dropped from this session only, since the
+# display settings cannot be changed without a window.
+foreach net [[ord::get_db_block] getNets] {
+  foreach wire [$net getSWires] {
+    odb::dbSWire_destroy $wire
+  }
+  if {[$net getSigType] in {POWER GROUND}} {
+    foreach bterm [$net getBTerms] {
+      foreach pin [$bterm getBPins] {
+        odb::dbBPin_destroy $pin
+      }
+    }
+  }
+}
+save_image -resolution 0.1 $picture
+puts "wrote $picture"
