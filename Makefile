@@ -36,3 +36,12 @@ include flow/layout.mk
 
 clean:
 	rm -rf build/synth build/layout build/tb build/model
+
+# SIGN-OFF AND CONTINUOUS INTEGRATION
+SIGNOFF_CONFIG := signoff/p2l_engine.toml
+CI_CHECKS := lock,design,bench
+
+ci:
+	signoff run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) --out build/signoff/ci -j $(THREADS)
+	$(MAKE) place check-floorplan equiv THREADS=$(THREADS)
+	signoff run $(SIGNOFF_CONFIG) --early build/layout/3_place.def --out build/signoff/early -j $(THREADS)

@@ -45,6 +45,7 @@ $(LAYOUT_DIR)/place.sha: $(PLACE_INPUTS) FORCE
 
 $(LAYOUT_DIR)/3_place.odb: $(LAYOUT_DIR)/2_pdn.odb $(LAYOUT_DIR)/place.sha
 	$(call layout_stage,flow/place.tcl,3_place)
+	@! grep -E "WARNING STA-" $(LAYOUT_LOGS)/3_place.log || { echo "constraint warnings in placement"; exit 1; }
 
 place: $(LAYOUT_DIR)/3_place.odb
 
@@ -59,3 +60,50 @@ check-floorplan: $(LAYOUT_DIR)/3_place.odb
 	$(OPENROAD) -no_init -exit flow/check_floorplan.tcl > $(LAYOUT_LOGS)/check_floorplan.log 2>&1 || \
 	  { grep -E "^(FAIL|check)" $(LAYOUT_LOGS)/check_floorplan.log; exit 1; }
 	@grep -E "^(ok|check)" $(LAYOUT_LOGS)/check_floorplan.log
+
+# CLOCK TREE
+CTS_INPUTS := constraints/p2l_engine_func.sdc flow/settings.tcl flow/cts.tcl
+
+$(LAYOUT_DIR)/cts.sha: $(CTS_INPUTS) FORCE
+	$(call stamp,$@,$(CTS_INPUTS))
+
+$(LAYOUT_DIR)/4_cts.odb: $(LAYOUT_DIR)/3_place.odb $(LAYOUT_DIR)/cts.sha
+	$(call layout_stage,flow/cts.tcl,4_cts)
+
+cts: $(LAYOUT_DIR)/4_cts.odb
+
+# ROUTING
+# Global routing is saved on its own, so it can be judged before detailed routing starts
+ROUTE_INPUTS := constraints/p2l_engine_func.sdc flow/settings.tcl flow/route.tcl
+
+$(LAYOUT_DIR)/route.sha: $(ROUTE_INPUTS) FORCE
+	$(call stamp,$@,$(ROUTE_INPUTS))
+
+$(LAYOUT_DIR)/5_1_global.odb: export P2L_ROUTE_STEP := global
+$(LAYOUT_DIR)/5_1_global.odb: $(LAYOUT_DIR)/4_cts.odb $(LAYOUT_DIR)/route.sha
+	$(call layout_stage,flow/route.tcl,5_1_global)
+
+$(LAYOUT_DIR)/final.odb: export P2L_ROUTE_STEP := detailed
+$(LAYOUT_DIR)/final.odb: $(LAYOUT_DIR)/5_1_global.odb
+	$(call layout_stage,flow/route.tcl,5_2_route)
+
+$(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.v: $(LAYOUT_DIR)/final.odb
+
+global-route: $(LAYOUT_DIR)/5_1_global.odb
+route: $(LAYOUT_DIR)/final.odb
+
+# GDS
+# The kit's cell layouts are merged into the routed DEF by KLayout
+PYTHON_EXE ?= python3
+
+$(LAYOUT_DIR)/final.gds: $(LAYOUT_DIR)/final.def flow/gds.py
+	$(PYTHON_EXE) flow/gds.py p2l_engine $< $@ > $(LAYOUT_LOGS)/gds.log 2>&1 || { tail -n 20 $(LAYOUT_LOGS)/gds.log; exit 1; }
+
+gds: $(LAYOUT_DIR)/final.gds
+
+$(LAYOUT_DIR)/final.png: $(LAYOUT_DIR)/final.def flow/picture.tcl
+	P2L_PICTURE_STAGE=final QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit flow/picture.tcl > $(LAYOUT_LOGS)/picture_final.log 2>&1
+
+final-picture: $(LAYOUT_DIR)/final.png
+
+.PHONY: cts global-route route gds final-picture

@@ -99,6 +99,26 @@ puts [format "Placed cells %d (flops %d, SLVT %.1f%%), taps %d, macros %d" \
   [expr {100.0 * [dict get $counts slvt] / [dict get $counts cells]}] \
   [dict get $counts taps] [dict get $counts macros]]
 
+# CONSTRAINT CHECK
+# The asynchronous reset pins are bounded by set_max_delay alone, so the timer lists them
+# and their synchronizers' first stages as untimed. Anything else stops the flow.
+check_setup -verbose -unconstrained_endpoints -no_clock -loops -generated_clocks \
+  -no_input_delay -no_output_delay > ${report}_check_setup.rpt
+set expected {apb_rst_n core_rst_n {u_apb_reset.meta$_DFF_P_/D} {u_core_reset.meta$_DFF_P_/D}}
+set stream [open ${report}_check_setup.rpt]
+set unexpected {}
+foreach line [split [read $stream] "\n"] {
+  set item [string trim $line]
+  if {$item eq "" || [string match Warning:* $item]} continue
+  if {$item ni $expected} {
+    lappend unexpected $item
+  }
+}
+close $stream
+if {[llength $unexpected]} {
+  error "constraint gaps beyond the reset pins: [lrange $unexpected 0 9]"
+}
+
 write_db $layout_dir/3_place.odb
 write_def $layout_dir/3_place.def
 write_verilog $layout_dir/3_place.v

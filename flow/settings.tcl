@@ -14,6 +14,9 @@ if {[info exists ::env(P2L_LAYOUT_DIR)]} {
   set layout_dir [file normalize $::env(P2L_LAYOUT_DIR)]
 }
 set sdc_func $root_dir/constraints/${design}_func.sdc
+if {[info exists ::env(P2L_SDC_FUNC)]} {
+  set sdc_func [file normalize $::env(P2L_SDC_FUNC)]
+}
 set sdc_shift $root_dir/constraints/${design}_shift.sdc
 set pin_order_file $layout_dir/$design.pins
 set chain_file $layout_dir/$design.chains

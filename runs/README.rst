@@ -1,0 +1,19 @@
+Runs
+====
+
+One row for each run that decided something. Timing is setup at SS (0.63 V,
+100 C) in mode func with 5% derates and 30 ps uncertainty; hold at FF. Before
+the clock tree the clocks are ideal. Overflow is the global router's, at the
+stage reached or estimated at placement.
+
+=====  ==========  ==============  =========  =========  =========  ========  =====  =========  =========================
+Run    Commit      Stage reached   WNS (ps)   TNS (ps)   Hold (ps)  Overflow  DRC    Area um2   Record
+=====  ==========  ==============  =========  =========  =========  ========  =====  =========  =========================
+R1     b3101c6     synthesis       -106 est.  n/a        n/a        n/a       n/a    18,815     `r01_synthesis_lanes.rst`
+R2     b3101c6     placement       -1051      -1051      not run    5 est.    n/a    21,820     `r02_first_placement.rst`
+R3     389e753     placement       -29.3      -29.3      not run    5 est.    n/a    21,820     `r02_first_placement.rst`
+R4     389e753     placement       +30.9      0          not run    5 est.    n/a    21,820     `r02_first_placement.rst`
+=====  ==========  ==============  =========  =========  =========  ========  =====  =========  =========================
+
+Area is the standard-cell and macro area (synthesis), or the placed area with
+taps and macros (placement).
