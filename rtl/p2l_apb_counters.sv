@@ -31,6 +31,9 @@ module p2l_apb_counters (
 
   localparam int COUNTERS = 10;
 
+  logic [1:0]                appended_event;
+  logic [1:0]                victim_event;
+  logic [7:0]                single_event;    // DRAINED, then RELOCATED to BAD_FRAMES
   logic [COUNTERS-1:0][1:0]  increment;
   logic [COUNTERS-1:0][31:0] counter;
   logic                      snapshot_load;
@@ -39,22 +42,26 @@ module p2l_apb_counters (
   logic                      control_load;
 
   // EVENT REGISTERS
-  // Order matches the register map from APPENDED to BAD_FRAMES
   always_ff @(posedge clk) begin
     if (rst) begin
-      increment <= '0;
+      appended_event <= '0;
+      victim_event <= '0;
+      single_event <= '0;
     end else begin
-      increment[0] <= count_appended;
-      increment[1] <= {1'b0, count_drained};
-      increment[2] <= count_victim;
-      increment[3] <= {1'b0, count_relocated};
-      increment[4] <= {1'b0, count_map_miss};
-      increment[5] <= {1'b0, count_hazard_hit};
-      increment[6] <= {1'b0, count_crc_error};
-      increment[7] <= {1'b0, count_unmatched_ack};
-      increment[8] <= {1'b0, count_unexpected_tag};
-      increment[9] <= {1'b0, count_bad_frame};
+      appended_event <= count_appended;
+      victim_event <= count_victim;
+      single_event <= {count_bad_frame, count_unexpected_tag, count_unmatched_ack, count_crc_error,
+                       count_hazard_hit, count_map_miss, count_relocated, count_drained};
     end
+  end
+
+  // Order matches the register map from APPENDED to BAD_FRAMES
+  assign increment[0] = appended_event;
+  assign increment[1] = {1'b0, single_event[0]};
+  assign increment[2] = victim_event;
+
+  for (genvar i = 3; i < COUNTERS; i++) begin : g_single
+    assign increment[i] = {1'b0, single_event[i-2]};
   end
 
   // COUNTERS

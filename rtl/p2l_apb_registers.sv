@@ -38,7 +38,7 @@ module p2l_apb_registers (
   localparam int BAD_FRAMES = 9;
 
   logic [9:0]                word;
-  logic                      setup;
+  logic                      read_load;
   logic                      write;
   logic [31:0]               read_value;
   logic [2:0]                ctrl_value;
@@ -53,9 +53,10 @@ module p2l_apb_registers (
 
   // BUS DECODE
   // Zero wait states leave no cycle to register the address first, so read
-  // data is selected from the live address in the setup phase.
+  // data is selected from the live address. It is reloaded while an access
+  // phase waits, because a transfer set up during reset completes after it.
   assign word = paddr[11:2];
-  assign setup = psel && !penable;
+  assign read_load = psel && !(penable && pready);
   assign write = psel && penable && pwrite && pready;
 
   always_comb begin
@@ -82,7 +83,7 @@ module p2l_apb_registers (
       prdata <= '0;
     end else begin
       pready <= 1'b1;
-      if (setup) begin
+      if (read_load) begin
         prdata <= read_value;
       end
     end

@@ -200,8 +200,8 @@ module p2l_append
   end
 
   // ASSERTIONS
-  assert property (@(posedge clk) disable iff (rst) credits <= 6'(HAZARD_ENTRIES));
-  assert property (@(posedge clk) disable iff (rst) {4'd0, lane_count} <= credits);
-  assert property (@(posedge clk) disable iff (rst) !(push && skid_count == 2'd2 && !pop));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) credits <= 6'(HAZARD_ENTRIES));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) {4'd0, lane_count} <= credits);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) !(push && skid_count == 2'd2 && !pop));
 
 endmodule

@@ -109,9 +109,10 @@ module p2l_hazard (
 
   // ACKNOWLEDGMENT MATCH
 
-  // The match, the pick and the retirement pulse all fall in the cycle after the port
-  // flop. The pulse returns a credit to the append port, and each cycle in that loop costs
-  // four cycles a segment at the full-rate acknowledgment latency.
+  // The retirement pulse leaves in the cycle after the port flop, to return the credit
+  // early, but the entry itself is cleared one cycle later. A response accepted one cycle
+  // before the acknowledgment is queried then, and must still see the pending write.
+  logic [ENTRIES-1:0] clear_pending;
   logic [ENTRIES-1:0] ack_match;
   logic [ENTRIES-1:0] match_below;
   logic [ENTRIES-1:0] retire_pick;
@@ -119,7 +120,7 @@ module p2l_hazard (
   logic               ack_found;
 
   for (genvar i = 0; i < ENTRIES; i++) begin : g_ack_match
-    assign ack_match[i] = entry_valid[i] & (entry_lba[i] == ack_lba) & (entry_seq[i] == ack_seq);
+    assign ack_match[i] = entry_valid[i] & !clear_pending[i] & (entry_lba[i] == ack_lba) & (entry_seq[i] == ack_seq);
   end
 
   always_comb begin
@@ -139,9 +140,11 @@ module p2l_hazard (
   always_ff @(posedge clk) begin
     if (rst) begin
       entry_valid <= '0;
+      clear_pending <= '0;
       count_unmatched_ack <= 1'b0;
     end else begin
-      entry_valid <= (entry_valid & ~entry_clear) | entry_write;
+      entry_valid <= (entry_valid & ~clear_pending) | entry_write;
+      clear_pending <= entry_clear;
       count_unmatched_ack <= ack_valid & !ack_found;
     end
   end
@@ -162,11 +165,11 @@ module p2l_hazard (
 
   // ASSERTIONS
 
-  a_fill_room : assert property (@(posedge clk) disable iff (rst)
+  a_fill_room : assert property (@(posedge clk) disable iff (rst !== 1'b0)
     (fill_valid == 2'b00) || (free != '0));
-  a_two_fill_room : assert property (@(posedge clk) disable iff (rst)
+  a_two_fill_room : assert property (@(posedge clk) disable iff (rst !== 1'b0)
     (fill_valid != 2'b11) || (lowest_free != highest_free));
-  a_fill_not_retire : assert property (@(posedge clk) disable iff (rst)
-    (entry_write & entry_clear) == '0);
+  a_fill_not_retire : assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    (entry_write & clear_pending) == '0);
 
 endmodule

@@ -409,11 +409,11 @@ module p2l_merge
   assign out_first = output_data[99];
 
   // ASSERTIONS
-  assert property (@(posedge clk) disable iff (rst) !(start_q[0] && start_q[1]));
-  assert property (@(posedge clk) disable iff (rst) start_q[1] |-> next_tag[0]);
-  assert property (@(posedge clk) disable iff (rst) start_q[0] |-> !next_tag[0]);
-  assert property (@(posedge clk) disable iff (rst) info_push |-> !info_filled[INFO_DEPTH-1]);
-  assert property (@(posedge clk) disable iff (rst) out_push |-> info_valid);
-  assert property (@(posedge clk) disable iff (rst) !(data_valid[0] && data_valid[1] && (data_leaf[0] == data_leaf[1])));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) !(start_q[0] && start_q[1]));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) start_q[1] |-> next_tag[0]);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) start_q[0] |-> !next_tag[0]);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) info_push |-> !info_filled[INFO_DEPTH-1]);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) out_push |-> info_valid);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) !(data_valid[0] && data_valid[1] && (data_leaf[0] == data_leaf[1])));
 
 endmodule

@@ -73,7 +73,7 @@ module p2l_merge_fifo #(
   assign room = !filled[DEPTH-1];
 
   // ASSERTIONS
-  assert property (@(posedge clk) disable iff (rst) pop |-> filled[0]);
-  assert property (@(posedge clk) disable iff (rst) push && !pop |-> !filled[DEPTH-1]);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) pop |-> filled[0]);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) push && !pop |-> !filled[DEPTH-1]);
 
 endmodule

@@ -114,7 +114,7 @@ module p2l_output #(
 
   // ASSERTIONS
 
-  a_no_overflow : assert property (@(posedge clk) disable iff (rst)
+  a_no_overflow : assert property (@(posedge clk) disable iff (rst !== 1'b0)
     !(queue_write & (count == COUNT_BITS'(DEPTH)) & !pop));
 
 endmodule

@@ -526,7 +526,7 @@ module p2l_sorter
   );
 
   // ASSERTIONS
-  assert property (@(posedge clk) disable iff (rst) write_go && write_opens |-> buffer_free[write_target]);
-  assert property (@(posedge clk) disable iff (rst) port_beat |-> beat_count != 3'(BEAT_DEPTH));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) write_go && write_opens |-> buffer_free[write_target]);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) port_beat |-> beat_count != 3'(BEAT_DEPTH));
 
 endmodule

@@ -441,7 +441,7 @@ module p2l_staging
       bank_data[bank] <= hit0 ? write_data_b[0] : write_data_b[1];
     end
 
-    assert property (@(posedge clk) disable iff (rst) $onehot0({hit_read, hit0, hit1}));
+    assert property (@(posedge clk) disable iff (rst !== 1'b0) $onehot0({hit_read, hit0, hit1}));
   end
 
   // BANKS
@@ -523,9 +523,9 @@ module p2l_staging
   );
 
   // ASSERTIONS
-  assert property (@(posedge clk) disable iff (rst) queue_count <= 4'(QUEUE_DEPTH));
-  assert property (@(posedge clk) disable iff (rst) ready_total <= 5'(ZONES));
-  assert property (@(posedge clk) disable iff (rst) !window1.valid || window0.valid);
-  assert property (@(posedge clk) disable iff (rst) !(start && read_go));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) queue_count <= 4'(QUEUE_DEPTH));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) ready_total <= 5'(ZONES));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) !window1.valid || window0.valid);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) !(start && read_go));
 
 endmodule

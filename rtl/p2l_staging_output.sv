@@ -120,8 +120,8 @@ module p2l_staging_output
   end
 
   // ASSERTIONS
-  assert property (@(posedge clk) disable iff (rst) used <= (POINTER_BITS + 1)'(DEPTH));
-  assert property (@(posedge clk) disable iff (rst) !(beat_valid && used == (POINTER_BITS + 1)'(DEPTH) && !load));
-  assert property (@(posedge clk) disable iff (rst) fb_seg_valid && !fb_seg_ready |=> fb_seg_valid && $stable(fb_seg_data));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) used <= (POINTER_BITS + 1)'(DEPTH));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) !(beat_valid && used == (POINTER_BITS + 1)'(DEPTH) && !load));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) fb_seg_valid && !fb_seg_ready |=> fb_seg_valid && $stable(fb_seg_data));
 
 endmodule

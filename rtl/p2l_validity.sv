@@ -46,6 +46,7 @@ module p2l_validity #(
   localparam int TAGS = p2l_pkg::TAGS;
   localparam int TAG_BITS = p2l_pkg::TAG_BITS;
   localparam int RECORD_WIDTH = 92;
+  localparam int MARKER_PATIENCE = 24;  // cycles a marker waits for a free slot
 
   // INPUT BUFFER
 
@@ -472,11 +473,27 @@ module p2l_validity #(
   assign credit_next = credit - 4'(response_valid) + 4'(count_unexpected_tag) + 4'(drop_event)
                      + 4'(emit_credit) - 4'(marker_insert);
 
-  // A waiting marker needs an empty output slot. One forced gap in the accepted
-  // responses is enough, so none is forced while a gap is already on its way.
+  // A waiting marker first looks for a cycle with no relocation candidate, which stale
+  // records leave. Only after MARKER_PATIENCE cycles does it hold back a response slot and
+  // force one gap in the accepted responses, because at a map latency of 60 a single gap
+  // costs a cycle of every later lookup. None is forced while a gap is on its way.
+  logic [4:0] marker_waited;
+  logic       marker_impatient;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      marker_waited <= '0;
+    end else if (!marker_wait | marker_insert) begin
+      marker_waited <= '0;
+    end else if (!marker_impatient) begin
+      marker_waited <= marker_waited + 5'd1;
+    end
+  end
+
+  assign marker_impatient = marker_waited == 5'(MARKER_PATIENCE);
   assign bubble_coming = !mc_rsp_ready | !response_valid | !check_valid;
-  assign force_bubble = marker_wait & !marker_insert & !bubble_coming;
-  assign marker_hold = marker_wait & !marker_insert;
+  assign force_bubble = marker_wait & !marker_insert & marker_impatient & !bubble_coming;
+  assign marker_hold = marker_wait & !marker_insert & marker_impatient;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -490,12 +507,12 @@ module p2l_validity #(
 
   // ASSERTIONS
 
-  a_credit_range : assert property (@(posedge clk) disable iff (rst) credit <= 4'(OUTPUT_CAPACITY));
-  a_outstanding_range : assert property (@(posedge clk) disable iff (rst)
+  a_credit_range : assert property (@(posedge clk) disable iff (rst !== 1'b0) credit <= 4'(OUTPUT_CAPACITY));
+  a_outstanding_range : assert property (@(posedge clk) disable iff (rst !== 1'b0)
     (outstanding[0] <= 7'(TAGS + 3)) && (outstanding[1] <= 7'(TAGS + 3)));
-  a_first_after_decide : assert property (@(posedge clk) disable iff (rst)
+  a_first_after_decide : assert property (@(posedge clk) disable iff (rst !== 1'b0)
     !(record_take & head_first & decide_valid & (decide_parity == head_parity)));
-  a_tag_reuse : assert property (@(posedge clk) disable iff (rst)
+  a_tag_reuse : assert property (@(posedge clk) disable iff (rst !== 1'b0)
     !(lookup_issue & tag_busy[lookup_tag]));
 
 endmodule
