@@ -39,7 +39,7 @@ clean:
 
 # SIGN-OFF AND CONTINUOUS INTEGRATION
 SIGNOFF_CONFIG := signoff/p2l_engine.toml
-CI_CHECKS := lock,design,bench
+CI_CHECKS := lock,design,bench,coverage,mutants
 
 ci:
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) --out build/signoff/ci -j $(THREADS)

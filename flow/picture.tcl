@@ -29,5 +29,10 @@ foreach net [[ord::get_db_block] getNets] {
     }
   }
 }
-save_image -resolution 0.1 $picture
+# Microns a pixel: 0.1 for inspection, coarser for the README
+set resolution 0.1
+if {[info exists ::env(P2L_PICTURE_RESOLUTION)]} {
+  set resolution $::env(P2L_PICTURE_RESOLUTION)
+}
+save_image -resolution $resolution $picture
 puts "wrote $picture"
