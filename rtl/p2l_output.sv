@@ -95,7 +95,8 @@ module p2l_output #(
   );
 
   always_ff @(posedge port_clk) begin
-    port_word <= queue_empty ? emit_word : store[read_pointer];
+    // The pointer wraps at DEPTH - 1; the guard keeps the unused codes defined
+    port_word <= queue_empty ? emit_word : (read_pointer < POINTER_BITS'(DEPTH)) ? store[read_pointer] : '0;
   end
 
   always_ff @(posedge clk) begin
