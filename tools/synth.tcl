@@ -29,7 +29,11 @@ set_dont_use [list \
   DFF*_ASAP7_75t_SL ICG*_ASAP7_75t_SL ]
 
 # DESIGN
-read_rtl -top p2l_engine {*}$::env(P2L_RTL_FILES)
+set parameters {}
+if {[info exists ::env(P2L_SORT_LANES)]} {
+  set parameters [list -parameter SORT_LANES=$::env(P2L_SORT_LANES)]
+}
+read_rtl -top p2l_engine {*}$parameters {*}$::env(P2L_RTL_FILES)
 
 # Registers keep their names and polarity, so sign-off and equivalence pair them one to one
 set_register_policy keep

@@ -16,3 +16,9 @@ tool_versions:
 	@laypnr --version
 	@poppy --version
 	@eqcheck --version
+
+# equivalence of the placed netlist against the RTL
+.PHONY: equiv
+equiv: build/layout/3_place.odb
+	P2L_RTL_FILES="$(RTL_FILES)" P2L_SYNTH_STAGES="$(abspath build/synth/stages)" \
+	  tools/equiv.sh build/layout/3_place.v build/equiv $(THREADS)
