@@ -58,6 +58,11 @@ set_input_delay {*}$apb_outside -min 0 $apb_inputs
 set_output_delay {*}$apb_outside -max 3000 $apb_outputs
 set_output_delay {*}$apb_outside -min 0 $apb_outputs
 
+# ASYNCHRONOUS RESETS
+# The resets stay inactive through a scan load and enter through synchronizers, so
+# their pins keep only the setup budget above
+set_false_path -hold -from [get_ports {core_rst_n apb_rst_n}]
+
 # CLOCK CROSSINGS
 # Functional crossings end in synchronizers or held data. Scan paths between the clocks
 # pass a lockup latch, which holds the data for half a cycle, so hold is met by structure.

@@ -62,7 +62,7 @@ check-floorplan: $(LAYOUT_DIR)/3_place.odb
 	@grep -E "^(ok|check)" $(LAYOUT_LOGS)/check_floorplan.log
 
 # CLOCK TREE
-CTS_INPUTS := constraints/p2l_engine_func.sdc flow/settings.tcl flow/cts.tcl
+CTS_INPUTS := constraints/p2l_engine_func.sdc flow/settings.tcl flow/cts.tcl tools/hooks/cts.tcl
 
 $(LAYOUT_DIR)/cts.sha: $(CTS_INPUTS) FORCE
 	$(call stamp,$@,$(CTS_INPUTS))
@@ -74,7 +74,7 @@ cts: $(LAYOUT_DIR)/4_cts.odb
 
 # ROUTING
 # Global routing is saved on its own, so it can be judged before detailed routing starts
-ROUTE_INPUTS := constraints/p2l_engine_func.sdc flow/settings.tcl flow/route.tcl
+ROUTE_INPUTS := constraints/p2l_engine_func.sdc flow/settings.tcl flow/route.tcl tools/hooks/route.tcl
 
 $(LAYOUT_DIR)/route.sha: $(ROUTE_INPUTS) FORCE
 	$(call stamp,$@,$(ROUTE_INPUTS))

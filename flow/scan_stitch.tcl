@@ -102,7 +102,7 @@ puts "Scan flops: [llength $flops], synchronizer first stages: [dict size $first
 # The flops are cut into eight strips of equal count from west to east, one chain a strip.
 # Each chain climbs the west half of its strip and comes down the east half, row band by row
 # band in a serpentine, so both ends lie near the south edge where the scan pins are.
-# The flops of the second clock follow those of the first, with one lockup latch between.
+# The flops of the second clock sit in the middle of the chain, with a lockup latch at each side.
 set band_height [expr {8 * 0.27}]
 proc location {inst} {
   set box [$inst getBBox]
@@ -149,7 +149,9 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
   set first [expr {$chain * $total / $scan_chain_count}]
   set last [expr {($chain + 1) * $total / $scan_chain_count - 1}]
   set strip [lrange $by_x $first $last]
-  set order {}
+  # Each chain starts and ends on the first clock, which times the scan ports, and the
+  # flops of the other clock sit in the middle between two lockup latches
+  set by_clock {}
   foreach clock $scan_clocks {
     set members {}
     foreach inst $strip {
@@ -157,8 +159,15 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
         lappend members $inst
       }
     }
-    lappend order {*}[u_order $members]
+    dict set by_clock $clock [u_order $members]
   }
+  set outer [dict get $by_clock [lindex $scan_clocks 0]]
+  set half [expr {[llength $outer] / 2}]
+  set order [lrange $outer 0 [expr {$half - 1}]]
+  foreach clock [lrange $scan_clocks 1 end] {
+    lappend order {*}[dict get $by_clock $clock]
+  }
+  lappend order {*}[lrange $outer $half end]
   # The last flop must not be a first stage: the nearest earlier flop of the same clock takes its place
   set end [lindex $order end]
   if {[dict exists $first_stage [$end getName]]} {
@@ -239,8 +248,8 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
       }
       if {$previous_clock ne [dict get $domain $name]} {
         # A latch open while the launching clock is low holds the bit for the other clock
-        set latch [odb::dbInst_create $block $lockup_master "scan_lockup_$chain"]
-        set through [odb::dbNet_create $block "scan_lockup_${chain}_q"]
+        set latch [odb::dbInst_create $block $lockup_master "scan_lockup_${chain}_$position"]
+        set through [odb::dbNet_create $block "scan_lockup_${chain}_${position}_q"]
         [$latch findITerm D] connect $from
         [$latch findITerm CLK] connect [[$previous findITerm CLK] getNet]
         [$latch findITerm Q] connect $through
