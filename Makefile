@@ -8,7 +8,7 @@ include tools/tools.mk
 
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
 
-.PHONY: all synth bench model signoff ci clean FORCE
+.PHONY: all synth signoff ci clean FORCE
 all: synth
 
 # Rewrite the stamp $(1) only when the content of the files $(2) changes, so
@@ -33,6 +33,8 @@ build/synth/p2l_engine.v: build/synth/inputs.sha
 synth: build/synth/p2l_engine.v
 
 include flow/layout.mk
+include model/model.mk
+include tb/bench.mk
 
 clean:
 	rm -rf build/synth build/layout build/tb build/model
