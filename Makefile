@@ -47,3 +47,11 @@ ci:
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) --out build/signoff/ci -j $(THREADS)
 	$(MAKE) place check-floorplan equiv THREADS=$(THREADS)
 	signoff run $(SIGNOFF_CONFIG) --early build/layout/3_place.def --out build/signoff/early -j $(THREADS)
+
+# Whole sign-off of the routed design, then the project's own checks. Outside CI.
+OWN_CHECKS := check-floorplan check-cells
+
+signoff: build/layout/final.gds
+	signoff run $(SIGNOFF_CONFIG) -j 4 --out build/signoff/p2l_engine; status=$$?; \
+	$(MAKE) $(OWN_CHECKS) THREADS=$(THREADS) || status=1; \
+	exit $$status

@@ -6,22 +6,24 @@ The plan was reviewed before design work by readers who had no part in it and
 were given only the requirements and the plan. Each finding below comes with a
 concrete case that fails, worked through the plan step by step. DR-1 to DR-9
 came from the first review and DR-10 to DR-14 from the second, on the plan
-with the first review's fixes in it. Every finding is fixed, either
-in the design or by a rule in ``integration.rst``.
+with the first review's fixes in it. DR-15 came from the protocol model.
 
-Testbench runs are named by their ``+test=`` argument. ``model/protocol.m`` and
-``model/validity.m`` are the Murphi models of the protocol and of the validity
-pipeline.
+The last column names what checks each fix: testbench runs by their ``+test=``
+argument, switches of the Murphi models (``model/protocol.m`` and
+``model/validity.m``), each of which brings back its counterexample when the
+rule is taken out, and sign-off checks. All twelve testbench runs pass. State
+is closed when the fix is in and its checks pass.
 
 .. list-table::
    :header-rows: 1
-   :widths: 7 35 8 28 22
+   :widths: 6 30 7 24 23 10
 
    * - ID
      - Failing case
      - Severity
      - Fix
      - Covered by
+     - State
    * - DR-1
      - Segment A has 55 lookups in flight at a map latency of 60. Segment B is
        a closed zone's 5 records, and segment C, of A's parity, starts issuing.
@@ -30,20 +32,23 @@ pipeline.
        same.
      - high
      - In the design. A count of outstanding lookups for each parity. A
-       segment's first lookup waits until its parity is idle and latches the
-       segment number then.
-     - ``+test=gc_short`` (segments of 1 to 10 records and bad CRCs between full
-       ones, at L = 60), ``model/validity.m``
+       segment's first record, looked up or not, waits until its parity is
+       idle and its marker is queued, and latches the segment number then.
+     - ``dr1_short`` (segments of 1 to 10 records and bad CRCs between full
+       ones, at L = 60), ``validity.m`` switch ``NO_PARITY_WAIT``
+     - closed
    * - DR-2
      - With single-port run buffers the tree can read only after a buffer is
        full. Its first output comes at about cycle 145, so each segment takes
        140 to 145 cycles against 128.
      - high
      - In the design. Run buffers with one write and one read port
-       (``fakeregfile_128x64``), and each run's head is read as soon as it is
-       written.
-     - ``+test=workload`` (``gc_cycles_per_segment``), ``+test=gc_order``
-       (presorted, reverse and random segments)
+       (``fakeregfile_128x64``), each run's head read as soon as it is
+       written, and leaf queues that hold a whole run and two more words.
+     - ``workload`` (``gc_cycles_per_segment``), ``dr2_order`` (random,
+       presorted and reverse-sorted segments, 128 cycles each), sign-off
+       bench check
+     - closed
    * - DR-3
      - Zone A holds 127 records and a beat brings two more for A, while slot 0
        is not yet drained. Waiting for two free slots stalls the port for good,
@@ -52,10 +57,11 @@ pipeline.
        fills into two entries.
      - high
      - In the design. ``fb_cmp_ready`` from a flop with a two-beat skid buffer,
-       hazard credits counted at the handshake, and a lane that waits for its
+       hazard credits kept in the append unit, and a lane that waits for its
        slot while records of other zones go ahead.
-     - ``+test=append_wrap``, ``+test=workload``, port budget in sign-off
-       timing
+     - ``dr3_append`` (wraps inside a beat, drain held back, full hazard
+       table), ``workload``, port budgets in sign-off timing
+     - closed
    * - DR-4
      - A relocation copy (X, 7) is accepted, the host then writes X with
        sequence 9, and the copy's conditional update is refused. Without an
@@ -64,7 +70,8 @@ pipeline.
      - high
      - Integration rule. Every accepted completion is acknowledged exactly
        once, whether or not its update was applied.
-     - ``+test=refused``, ``model/protocol.m``
+     - ``dr4_refused``, ``protocol.m`` switch ``NO_ACK_ON_REFUSE``
+     - closed
    * - DR-5
      - 64 lookups are in flight when ``core_rst_n`` pulses. After release the
        old response for tag 0 is matched against a new record. A reset after
@@ -72,17 +79,22 @@ pipeline.
      - high
      - In the design and by integration rule. The map cache clears the
        engine's lookups on a core reset, an outstanding-tag vector drops
-       unexpected responses, and head flags frame ``fb_vic`` and ``fb_seg``.
-     - ``+test=core_reset``, ``+test=resets``
+       unexpected responses before the tracking RAM is read, and head flags
+       frame ``fb_vic`` and ``fb_seg``.
+     - ``dr5_core_reset``, ``resets``, ``errors`` (injected responses),
+       ``validity.m`` switch ``NO_OUTSTANDING_CHECK``
+     - closed
    * - DR-6
      - Swapping a stock ICGx1 at 20 fF for the late kit moves a gated clock 60
        ps earlier. A path with 40 ps of slack ends at -20 ps, or about -36 ps
        from an SLVT flop that becomes LVT.
      - high
-     - In the design. The clock gate is ICGx2 or larger, the frozen design uses
-       no banned cell, and it keeps about 50 ps of setup margin at SS and 10 ps
-       of hold margin at FF.
-     - ECO sign-off run on the late kit, margin column of the run table
+     - In the design. The clock gate is ICGx2, the banned cells are on the
+       dont-use lists of synthesis and layout repair, and repair keeps 50 ps
+       of setup margin at SS and 10 ps of hold margin at FF.
+     - Routed run R5 (setup +69.9 ps at SS, hold +5.5 ps at FF), ECO sign-off
+       run on the late kit
+     - open: hold margin below 10 ps, ECO not run
    * - DR-7
      - After two writes to CTRL both toggles are back at 0, and a core reset
        leaves the core disabled while CTRL reads enabled. After an odd number of
@@ -91,61 +103,87 @@ pipeline.
      - In the design. Each reset, synchronized into the other domain, clears
        that end of both handshakes, and CTRL is resent whenever the crossing is
        idle.
-     - ``+test=apb_cross``, ``+test=resets`` (each reset in each cycle of a
-       crossing, after odd and even numbers of writes)
+     - ``dr7_crossing`` (each reset at 30 points of a crossing, after one and
+       two writes), ``resets``
+     - closed
    * - DR-8
      - 16 zones written in step, two a beat. With bank = slot[2:0] both lanes
        hit one bank every beat, and the append rate falls to about 188 cycles a
        segment.
      - medium
      - In the design. Bank = (slot[2:0] + zone[2:0]) mod 8.
-     - ``+test=workload`` (``append_cycles_per_segment``)
+     - ``workload`` (``append_cycles_per_segment``), ``dr3_append`` (zones 0
+       and 8 at one slot share a bank)
+     - closed
    * - DR-9
      - At a map latency of 63, 64 tags give 64 / 66 records a cycle, about 132
        cycles a segment. Acknowledgments at 48 cycles give 32 / 52, about 208.
      - medium
      - In the design. The specification derives both rates and the latency
        bounds for one record a cycle, and the workload runs at those bounds.
-     - ``+test=workload``, ``+test=slow_rate``
+     - ``workload`` (L = 60, A = 28), ``dr9_slow`` (L = 124, A = 60)
+     - closed
    * - DR-10
      - A pending entry of X with the record's own sequence or an older one
        blocks a live record, which is judged stale. The pending update is then
        refused, the victim is erased, and no live copy of X is left.
      - high
-     - Fixed in the design. Only a strictly newer pending sequence blocks. An
+     - In the design. Only a strictly newer pending sequence blocks. An
        integration rule fixes the sequence numbering.
-     - ``+test=refused``, ``model/protocol.m``, ``model/validity.m``
+     - ``dr4_refused`` (pending sequences at offsets around the wrap, the
+       record's own included), ``protocol.m`` switch ``ANY_PENDING_BLOCKS``,
+       ``validity.m``
+     - closed
    * - DR-11
      - A core reset alone loses the records of every open zone, and the hazard
        table with them. A victim sent at once can be judged against an empty
        table, and the lost segments never reach flash.
      - high
-     - Fixed by an integration rule. No victim until every earlier completion
-       is acknowledged, then the completions of every segment not fully
-       received on ``fb_seg`` are sent again from its first page.
-     - ``+test=core_reset`` (slot 0 restart, unmatched count)
+     - Integration rule. No victim until every earlier completion is
+       acknowledged, then the completions of every segment not fully received
+       on ``fb_seg`` are sent again from its first page.
+     - ``dr5_core_reset`` (slot 0 restart, unmatched count, victims held
+       until the earlier completions are acknowledged)
+     - closed
    * - DR-12
      - With the bank fix, zones written in step still fill together, drain one
        after another and hold the in-order port, about 187 cycles a segment.
      - medium
-     - Fixed by an integration rule. The writer keeps the zones' fill levels 8
-       slots apart.
-     - ``+test=workload`` (whole rounds of 16 staggered zones)
+     - Integration rule. The writer keeps the zones' fill levels 8 slots
+       apart.
+     - ``workload`` (whole rounds of 16 staggered zones)
+     - closed
    * - DR-13
      - ``rl`` stalls, the engine holds ``mc_rsp``, and a shared map-cache
        pipeline stops its acknowledgments behind the held response. The hazard
        table fills, ``fb_cmp`` stops, and the relocation engine's own
        completions cannot enter.
      - high
-     - Fixed by an integration rule. Acknowledgments never wait on held
-       responses, and the engine keeps ``mc_ack_ready`` high.
-     - ``model/protocol.m`` (deadlock without the rule, none with it),
-       ``+test=random``
+     - Integration rule. Acknowledgments never wait on held responses, and the
+       engine keeps ``mc_ack_ready`` high.
+     - ``protocol.m`` switch ``ACK_WAITS_ON_RSP`` (deadlock without the rule,
+       none with it), ``backpressure`` (responses held for 300 cycles),
+       ``random``
+     - closed
    * - DR-14
      - The relocation engine cannot tell when the last live record of a victim
        segment has been sent, so it erases the victim early or never.
      - high
-     - Fixed in the design. An end-of-segment marker on ``rl`` with the counts
-       of relocated, stale and bad records, after every entry of its segment.
+     - In the design. An end-of-segment marker on ``rl`` with the counts of
+       relocated, stale and bad records, after every entry of its segment.
        Erasing only after it is an integration rule.
-     - ``+test=gc_short``, ``+test=errors``, ``model/protocol.m``
+     - ``dr1_short``, ``errors``, ``protocol.m`` switch
+       ``ERASE_BEFORE_MARKER``
+     - closed
+   * - DR-15
+     - Segment 0 holds X1 and is handed over as a victim before X1's map update
+       has been issued. The lookup finds X unmapped, X1 is judged stale, the
+       marker comes with no entries and the segment is erased before the
+       update arrives. X1 is lost, and so is a copy whose own segment is
+       collected while its update is in flight.
+     - high
+     - Integration rule. A segment becomes a victim only after every
+       completion in it has been acknowledged.
+     - ``protocol.m`` switch ``VICTIM_UNACKED``. No testbench run breaks the
+       rule.
+     - closed

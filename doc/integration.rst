@@ -52,16 +52,42 @@ Lookups
 * A reset of the engine's core domain also clears this engine's lookups inside
   the map cache, so no response to a lookup from before the reset arrives after
   it. A response that arrives anyway is dropped and counted, but it could be
-  taken for a new lookup with the same tag.
+  taken for a new lookup with the same tag. A tag counts as in flight from its
+  issue inside the engine, before its ``mc_req`` handshake, so such a response
+  cannot be told from the real one.
+
+Victims
+-------
+
+* A segment is handed to the engine on ``fb_vic`` only after every completion
+  in it, relocation copies included, has been acknowledged. A victim read while
+  a completion in it is still unacknowledged finds the record unmapped, judges
+  it stale and lets the segment be erased before the map update arrives.
+* The garbage collector keeps enough free pages for the copies of every victim
+  in flight, and host writes leave that reserve alone. Otherwise every segment
+  can end up pinned as a victim with no room for its copies.
 
 Relocation
 ----------
 
 * The relocation engine updates the map only if it still holds the old PPA
   given in the entry. A refused update is acknowledged like any other.
+* A relocation entry does not prove that the record is live. A response can be
+  answered before a newer write's update and compared after that write was
+  acknowledged, and the copy's update is then refused. RELOCATED counts such
+  records too.
+* A relocation copy keeps its original's LBA and sequence, so an
+  acknowledgment cannot tell the two completions apart. Either retires the
+  lowest matching hazard entry, which is correct for both.
+* The relocation engine takes ``rl`` in order. A marker waits behind an entry
+  that cannot be copied yet.
+* Markers and entries of different segments can leave out of order. Entries of
+  the next segment may come before a marker, and a short segment's marker
+  before an older segment's. The relocation engine attributes each entry by
+  the segment number in its old PPA.
 * A victim segment may be erased only after its end-of-segment marker has been
-  received on ``rl``. The marker follows every entry of its segment. Entries of
-  the next segment may come before it.
+  received on ``rl``, and after every conditional update for that segment's
+  entries has been applied or refused.
 * The marker's counts add up to the segment's record count. A victim segment
   whose marker never comes, for instance after a core reset, must be sent again
   on ``fb_vic``.
@@ -124,7 +150,7 @@ every port, next to the layout. The parent should place the flash back-end on
 the west, the map cache on the east and the relocation engine and the APB
 bridge on the north, as the port budgets assume short wires outside the block.
 
-The block's supply pins are the M9 straps of its mesh. Signals route on M1 to
+The block's supply pins are the M9 straps of its mesh. Signals route on M2 to
 M7 only, so the parent may route over the block on M8 and M9 only where its own
 grid allows.
 

@@ -403,8 +403,14 @@ Bit 127 tells an entry from an end-of-segment marker.
 
 The three counts of a marker add up to the segment's record count. A marker
 is sent once every record of its segment has been decided, and after every
-entry of its segment. Entries of two consecutive segments can interleave, and
-their markers can leave in either order.
+entry of its segment. Markers and entries of different segments can leave out
+of order. Entries of the next segment can come before a segment's marker, and
+a short segment of the other parity can get its marker before an older
+segment. An entry belongs to the segment named in its old PPA.
+
+A relocation entry means that the record was live when its response was
+compared. It does not prove that the record is still live when the copy's
+map update arrives, and that update can be refused.
 
 Registers
 =========
@@ -453,12 +459,13 @@ an access cycle.
      - VICTIMS
      - RO
      - 0
-     - records accepted on ``fb_vic``
+     - records taken from ``fb_vic`` data beats
    * - 0x01C
      - RELOCATED
      - RO
      - 0
-     - entries sent on ``rl``
+     - records judged live and queued for ``rl``, including those whose
+       update is later refused
    * - 0x020
      - MAP_MISSES
      - RO
@@ -501,11 +508,12 @@ Control bits
   already started is sent to its end.
 * GC_EN low stops a new victim header from being taken. A segment already
   started is taken to its end, and ``fb_vic_ready`` falls once the port's
-  buffer is full.
+  buffer is full. Beats that are not a good header are still dropped and
+  counted while a header is expected.
 
 CTRL reads back the value last written at once. The core uses its own copy,
-which takes a written value at most 4 ``apb_clk`` plus 4 ``core_clk`` periods
-after the write's access cycle.
+which at the nominal clocks takes a written value at most 4 ``apb_clk`` plus 4
+``core_clk`` periods after the write's access cycle.
 
 Counters
 --------
@@ -616,9 +624,16 @@ A response whose LBA is being filled in the same cycle
   by every record whose response is accepted in T+1 or later. Earlier responses
   may go either way.
 
+A response and the acknowledgment of a newer write
+  A response accepted in cycle K-1 or earlier is still checked against a
+  completion whose acknowledgment is accepted in cycle K. A response accepted
+  in K or later is not blocked by it.
+
 A tag freed and reissued
   A tag is freed in the cycle after its response is accepted and may be issued
   again from the following cycle, behind the tags already in the free list. A
+  tag counts as in flight from its issue inside the engine, which can be
+  earlier than its ``mc_req`` handshake while the request port is held. A
   response with that tag accepted in or after the cycle of the new issue is
   taken as the answer to the new lookup. One accepted between the free and the
   new issue is an unexpected tag. The map cache sends exactly one response for

@@ -9,8 +9,8 @@ by LBA, checks every record against the forward map and the writes still in
 flight, and hands the records that are still live to the relocation engine. One
 engine serves all 16 flash channels.
 
-The block is one flat module, ``p2l_engine``, on ASAP7 at 1.0 GHz. It contains
-about 50,000 standard cells and 11 SRAM macros. The ports, bit maps and
+The block is one flat module, ``p2l_engine``, on ASAP7 at 1.0 GHz, with 11 SRAM
+macros. Its measured size is given under Floorplan. The ports, bit maps and
 registers are specified in ``interface.rst`` and the rules for the system
 around it in ``integration.rst``.
 
@@ -39,7 +39,10 @@ the record's slot in its segment.
 
 The CRC uses the polynomial 0x07 (x^8 + x^2 + x + 1) with initial value 0, no
 reflection and no final inversion. It is computed over record[55:0] taken from
-bit 55 down to bit 0. The function ``p2l_pkg::crc8`` is the reference.
+bit 55 down to bit 0. The function ``p2l_pkg::crc8`` is the reference. It
+writes each CRC bit as the parity of a fixed mask of data bits, which is the
+same function as the serial division, so synthesis builds balanced XOR trees
+instead of a chain (run R3 failed on the chain in the sorter).
 
 A physical page number (PPA) is 32 bits, {segment number[24:0], slot[6:0]}. A
 segment holds 128 records.
@@ -103,8 +106,13 @@ Units
 
 Every unit runs on ``core_clk`` except the APB half of the register slice. All
 flops use the synchronized reset synchronously, or have no reset when a valid
-bit qualifies their contents. Every input port goes straight into a flop and
-every output port, readies and valids included, comes straight from a flop.
+bit qualifies their contents. Every output port, readies and valids included,
+comes straight from a flop, and every data and valid input goes straight into
+one. The exceptions are inputs that steer an output register in the cycle they
+arrive. ``fb_seg_ready``, ``mc_req_ready`` and ``rl_ready`` advance their
+port's output register, and the APB address and select choose the read data
+loaded into ``apb_prdata``, because a transfer without wait states leaves no
+cycle to register them first. Their paths are inside the port budgets.
 
 In the pipelines below, cycle T is the cycle of the port handshake and later
 cycles are counted from it.
@@ -142,9 +150,9 @@ cycle ahead, a beat that may be accepted in the current cycle is charged two
 credits and one skid place before the next ready is granted.
 
 The unit counts hazard credits itself. There are 32, one per hazard entry. A
-credit is taken at the handshake for every valid lane and returned for every
-retirement, so ready never waits on a late count from the east side of the
-block.
+credit is taken for every valid lane when the beat is decoded (T+1) and is
+returned by the hazard table's retirement pulse in the cycle the pulse arrives,
+so ready never waits on a late count from the east side of the block.
 
 Staging store (``p2l_staging``)
 -------------------------------
@@ -165,7 +173,8 @@ zone's next slot. A record is the last of its segment when its lane has the
 close bit set or it takes slot 127. The zone's next record then starts slot 0 of
 a new segment.
 
-Records wait in an 8-entry queue, and the two oldest sit in a write window.
+Records wait in an 8-entry queue, from which the two oldest not yet written
+move into a two-place write window.
 Each bank takes one access a cycle. Arbitration is fixed:
 
 * A drain read wins over a write to the same bank.
@@ -233,9 +242,9 @@ A segment opens the buffer not used by the previous one, and waits until the
 merge tree has released it. ``run_written`` tells the tree how far each buffer
 is written, and word i can be read in the cycle after ``run_written`` exceeds i.
 
-``SORT_LANES`` is a parameter, a power of two from 4 to 16. It is set after the
-first synthesis so that the cell count comes nearest 50,000. Throughput does not
-depend on it.
+``SORT_LANES`` is a parameter, a power of two from 4 to 16, and is 8. Run R1
+synthesized the block at 4, 8 and 16 lanes, and 8 lanes gave the fewest cells
+(``runs/r01_synthesis_lanes.rst``). Throughput does not depend on it.
 
 Merge tree (``p2l_merge``)
 --------------------------
@@ -243,19 +252,27 @@ Merge tree (``p2l_merge``)
 The merge tree has 128 / ``SORT_LANES`` ways, 16 at 8 lanes. It sits in the east
 third between the two run buffers.
 
-* Each leaf has a small FIFO that is refilled from its run as soon as the run's
-  words are written, one read a cycle for each buffer, lowest leaf first.
+* Each leaf has a queue of ``SORT_LANES`` + 2 words, refilled from its run as
+  soon as the run's words are written, one read a cycle for each buffer, lowest
+  leaf first. A leaf holds a whole run and two more words, so a buffer is read
+  out as soon as its last run is written and the next segment's heads still
+  fit. With leaves of four words a presorted segment took 141 to 150 cycles.
 * Two-way merge nodes in heap order pass the smaller key. Every token carries a
   last-of-run flag, so a node finishes one segment and starts the next without a
   bubble.
 * The root emits one run-buffer word a cycle with the segment's parity (buffer
   index), segment number, record count and first and last flags.
-* A buffer is released to the sorter once all its words have been read.
+* A buffer is released to the sorter once every word has been read from it,
+  and only while the queue of segment information has two free places.
 
 Because the buffers have separate read and write ports, the tree reads a run's
 head while the rest of the segment is still being written. Without that the
 tree could start only when a buffer was full, and a segment would take about
 145 cycles.
+
+The leaf queues are the largest group of flops in the block. At 8 lanes the 16
+leaves hold 10 words of 70 bits each (a 69-bit token and its fill flag), about
+11,200 flops, which the plan's estimate did not foresee (run R1).
 
 Validity check (``p2l_validity``)
 ---------------------------------
@@ -303,7 +320,14 @@ skipped without a lookup.
      - ``rl_valid`` high
 
 The hazard query in R+3 sees every entry filled by a completion accepted in
-cycle R or earlier. ``interface.rst`` promises one cycle less than this.
+cycle R or earlier. ``interface.rst`` promises one cycle less than this. It
+also still sees an entry whose acknowledgment is accepted in R+1 or later (see
+Hazard table).
+
+A tag is in flight from its issue in cycle I, which can come before the
+``mc_req`` handshake while the request port is held. It is freed in R+1 with
+its outstanding bit, after the tracking RAM has been read, and can be issued
+again from R+2.
 
 ``mc_rsp_ready`` comes from a flop and is driven by output credits. Every
 accepted response holds a place in the output queue until it is dropped or
@@ -311,9 +335,15 @@ leaves on ``rl``, so the pipeline behind the response port never stalls. When
 the map cache answers faster than ``rl`` drains, responses wait at the map
 cache.
 
-When every record of a segment has been decided, an end-of-segment marker with
-the segment's counts is queued in a cycle that carries no entry. If responses
-arrive every cycle, ``mc_rsp_ready`` is dropped for one cycle to make that gap.
+When every record of a segment has been decided, its end-of-segment marker,
+with the segment's counts, takes the output slot of a cycle in which the
+compare stage holds no relocation candidate. A map miss leaves such a cycle,
+and so does any cycle without a response in the compare stage. The marker
+waits up to 24 cycles (``MARKER_PATIENCE``) for one. Only then does it hold back
+one output credit and force one gap in ``mc_rsp_ready``, and none is forced
+while a gap is already on its way. A forced gap holds back every later
+response of the map cache's in-order pipeline, and at a map latency of 60 it
+cost a cycle a segment (129) when every marker forced one.
 
 Hazard table (``p2l_hazard``)
 -----------------------------
@@ -321,15 +351,19 @@ Hazard table (``p2l_hazard``)
 The hazard table holds 32 entries of {valid, LBA, sequence}, one for each
 completion accepted on ``fb_cmp`` whose map update has not been acknowledged.
 
-* Fills. Up to two a cycle from the append unit. Lane 0 takes the lowest free
-  entry and lane 1 the highest, and the append credits guarantee that both
-  exist.
-* Retirement. One a cycle. The acknowledgment handshake in cycle K is
-  registered at the port (K+1) and matched on LBA and sequence against every
-  entry, the match is registered (K+2), and the lowest-index matching entry is
-  cleared at the end of K+2. The credit is returned to the append unit in K+2,
-  so ``fb_cmp_ready`` can be high on it in K+3. An acknowledgment that matches
-  no entry is counted.
+* Fills. Up to two a cycle from the append unit, in T+2. Lane 0 takes the
+  lowest free entry and lane 1 the highest (the lowest when lane 0 is empty),
+  and the append credits guarantee that both exist. An entry marked for
+  clearing is not free until the cycle after it is cleared.
+* Retirement. One a cycle. The acknowledgment accepted in cycle K is
+  registered at the east edge (K+1) and matched on LBA and sequence against the
+  entries in K+1. The retirement pulse, which is the credit back to the append
+  unit, leaves in K+1, so ``fb_cmp_ready`` can be high on it in K+2. The
+  lowest-index matching entry is marked and cleared at the end of K+2, so a
+  response accepted in K-1 (queried in K+2) still sees it. A marked entry is
+  not matched again, so two acknowledgments of one LBA and sequence in
+  consecutive cycles retire two entries. An acknowledgment that matches no
+  entry is counted.
 * Query. The validity check's LBA and sequence are compared against every
   entry in one cycle, and the hit is registered by the validity check.
 
@@ -341,7 +375,9 @@ Output (``p2l_output``)
 
 A queue of 7 entries and the ``rl`` port register, in the north-east corner.
 Stale records never enter it. Relocation entries and end-of-segment markers
-leave in the order the validity check queued them.
+leave in the order the validity check queued them. The read pointer wraps at
+6, and the read of the unused eighth pointer code is defined (0), so the
+equivalence check can leave every unknown of the RTL free.
 
 APB register slice (``p2l_apb``)
 --------------------------------
@@ -449,7 +485,7 @@ Throughput
 ==========
 
 The steady state is one record a cycle on both paths, so one 128-record segment
-every 128 cycles. The testbench measures it as the figures
+every 128 cycles. The testbench's ``workload`` run measures it as the figures
 ``gc_cycles_per_segment`` and ``append_cycles_per_segment``, each with a goal of
 at most 128.
 
@@ -462,23 +498,31 @@ in I+1+L and the tag is free again from I+L+3. Each tag therefore serves one
 lookup every L+3 cycles, and 64 tags sustain 64 / (L + 3) records a cycle.
 
 This reaches one record a cycle at L = 61. We set the bound at L <= 60, one
-cycle inside, because once a segment the end-of-segment marker holds back one
-response by a cycle, and the spare tag at L = 60 absorbs it.
+cycle inside.
+
+The ``rl`` port takes one word a cycle, and a segment sends one entry for each
+live record and one marker. With every record of a segment live it needs 129
+beats, so the 128-cycle rate assumes that some records are stale. A map miss
+also leaves the marker a free output slot, so no response gap is forced. The ``workload`` run has about 20% of its records stale (2,455 of 3,072
+relocated).
 
 Acknowledgments
 ---------------
 
-Let A be the acknowledgment latency, from the ``fb_cmp`` handshake to the
-acknowledgment of the beat's first record. The port takes one acknowledgment a
-cycle, so the second record of a two-lane beat is acknowledged in the cycle
-after, at A + 1. Its credit serves a new beat 3 cycles after that (see Hazard
-table), so a beat holds its two credits for A + 4 cycles and 32 credits sustain
-32 / (A + 4) records a cycle. One record a cycle needs A <= 28. Each cycle added
-to the return path costs 32 / (A + 4) - 32 / (A + 5), about 4 cycles a segment
-at A = 28.
+Let A be the acknowledgment latency, from the ``fb_cmp`` handshake in cycle T
+to the acknowledgment of the beat's first record. The port takes one
+acknowledgment a cycle, so the second record of a two-lane beat is acknowledged
+in T+A+1. Its retirement pulse reaches the append unit in T+A+2, and
+``fb_cmp_ready`` can be high on it in T+A+3. A beat therefore holds its two
+credits for A + 3 cycles, and 32 credits sustain 32 / (A + 3) records a cycle.
 
-The testbench checks both formulas with the ``slow_rate`` run, at latencies
-where the derived rate is below one.
+This reaches one record a cycle at A = 29. We set the bound at A <= 28, one
+cycle inside. Beyond A = 29 each added cycle of the return path costs 4 cycles
+a segment.
+
+The ``dr9_slow`` run checks both formulas at L = 124 and A = 60, where the
+derived rates are below one. It measured 254 cycles a segment for lookups,
+which is 128 x 127 / 64, and 252 for appends, which is 128 x 63 / 32.
 
 Append rate and the zone stagger
 --------------------------------
@@ -525,7 +569,13 @@ and FF.
 Every path between the clocks ends in a two-flop synchronizer or in data held
 stable by a handshake. These paths and the two asynchronous reset inputs are
 bounded by ``set_max_delay`` of 1.0 ns without clock latency, and their hold
-checks are false paths.
+checks are false paths. In ``shift`` the reset pins instead take the shift
+budget below, with hold still false, because they stay inactive through a scan
+load. Scan paths between the clocks pass a lockup latch, which meets hold by
+structure.
+
+SLVT cells may make up at most 32% of the cells. SLVT flops and clock gates are
+never used (see Late kit update).
 
 Port budgets
 ------------
@@ -660,46 +710,80 @@ The block has full scan in 8 chains, ``scan_in[7:0]`` to ``scan_out[7:0]``, with
 ``scan_en`` common to all. The scan ports are in the RTL from the start, with
 ``scan_out`` tied low until stitching.
 
-* Every flop is replaced by a scan flop (the SDFH family) after the floorplan,
-  by script.
+* Every flop is replaced by a scan flop (the SDFH family) of the same drive
+  and flavour after the floorplan, by script.
 * The chains are stitched by location after the first global placement. The
   flops are cut into eight strips of equal count from west to east, one chain a
-  strip, so the chains are balanced to within one flop.
-* Within a chain the flops of each clock are kept together, and a lockup latch
-  is inserted wherever a chain passes from one clock to the other.
+  strip, so the chains are balanced to within one flop. Each chain runs up the
+  west half of its strip and down the east half, so both ends lie near the
+  scan pins on the south edge.
+* Every chain starts and ends on ``core_clk``, which times the scan ports. The
+  ``apb_clk`` flops of a strip sit together in the middle of its chain, between
+  two lockup latches (``DLLx1_ASAP7_75t_R``), each clocked by the clock of the
+  flop before it.
+* No chain ends on the first stage of a synchronizer, whose output would then
+  leave the block. The nearest earlier flop of the same clock takes the last
+  place instead.
+* The last flop of each chain drives its ``scan_out`` pin through a
+  ``BUFx2_ASAP7_75t_R``.
 * Every clock gate takes ``scan_en`` on its test enable, so gated registers
   shift.
 * Capture is timed with the ``func`` constraints. Shift is timed in the
   ``shift`` mode, with both clocks at 10 ns.
 * ``scan_en`` gets its own buffer tree.
 
-At the estimated 14,000 flops each chain holds about 1,750 flops, one load of
-17.5 us at the shift clock. A scan shift simulation passes a pattern through
-every chain.
+The routed run (R5) stitches 29,120 scan flops into eight chains of 3,640. Only
+two strips hold ``apb_clk`` flops, so the block has 4 lockup latches. One load
+takes 3,640 shift cycles, 36.4 us at the shift clock. A scan shift simulation
+passes a pattern through every chain.
 
 Floorplan
 =========
 
+Size
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 40 26
+
+   * - Stage
+     - Cells
+     - Run
+   * - Synthesis, ``SORT_LANES`` = 8
+     - 79,629, of them 29,091 registers and 11 macros
+     - R1
+   * - Placement, with scan, taps and repair
+     - 87,648
+     - R4
+   * - Clock trees, hold repair and routing
+     - 103,111, of them 19,343 buffers
+     - R5
+
+The plan estimated about 50,000 cells and 14,000 flops. The difference is
+mostly the merge tree's leaf queues (see Merge tree), and the cell counts at 4
+and 16 lanes are in ``runs/r01_synthesis_lanes.rst``. The locked ceiling is
+100,000 cells. The routed count is above it.
+
 Outline
 -------
 
-We size the outline from a first estimate of the cell area, which stays an
-estimate until the first synthesis replaces it with the real figure.
+The floorplan script sizes the outline from the measured area of the
+synthesized netlist. In the routed run's floorplan:
 
-* Standard cells after scan: 14,000 flops at 0.36 um2 and 36,000 gates at
-  0.1 um2, about 8,700 um2.
-* Macros, recomputed from the LEF sizes: 8 x (16.72 x 42.0) + 2 x (8.36 x
-  33.6) + 8.36 x 28.0 = 5,617.9 + 561.8 + 234.1 = 6,414 um2. This agrees with
-  the figure used in planning.
-* At 52% starting utilization: (8,700 + 6,414) / 0.52, about 29,100 um2.
-* At 1.6:1, width to height: height sqrt(29,100 / 1.6), about 135 um, and
-  width about 216 um.
+* Standard cells: 12,522.2 um2, and the scan flops that replace the 29,120
+  flops add 2,122.8 um2.
+* Macros from the LEF sizes: 8 x (16.72 x 42.0) + 2 x (8.36 x 33.6) + 8.36 x
+  28.0 = 5,617.9 + 561.8 + 234.1 = 6,413.8 um2.
+* At 52% starting utilization the core takes (12,522.2 + 2,122.8 + 6,413.8) /
+  0.52, about 40,498 um2.
+* The die adds a margin of 2.16 um (8 rows) on every side and is 1.6:1, width
+  to height. With core area C, margin m and aspect a the core height h solves
+  a h^2 + 2m(a - 1) h - C = 0, which gives 158.22 um (586 rows of 0.27 um) and
+  a core width of 255.96 um (4,740 sites of 0.054 um).
 
-The core is therefore about 216 x 135 um, 500 rows of 0.27 um by 4,000 sites
-of 0.054 um. The die adds a margin of 2.16 um (8 rows) on every side. The
-floorplan script repeats this sum on the synthesized netlist, with the area of
-the scan flops that replace its flops, solves the core height so that the die
-is exactly 1.6:1, and rounds the core to whole rows and sites.
+The die is therefore 260.3 x 162.5 um (1.60:1). The floorplan check measures
+52.4% utilization after scan insertion, taps included (R4).
 
 Placement
 ---------
@@ -732,7 +816,6 @@ Placement
 * The APB half of the register slice and the core half with its snapshot
   registers sit together at the north centre, because the crossing paths are
   bounded at 1.0 ns.
-* Placement room is kept free around the CRC and comparator logic for the ECO.
 
 The floorplan scripts find every macro and port by query and place them by
 these rules.
@@ -769,7 +852,7 @@ Pins
      - 19
      - M5 and M7
 
-The west edge has room to spare: 392 pins over 135 um is one pin every 0.34 um,
+The west edge has room to spare. Its 392 pins take about one pin every 0.4 um,
 against track pitches of 0.048 um on M4 and 0.064 um on M6.
 
 Clocking
@@ -777,20 +860,25 @@ Clocking
 
 ``core_clk`` enters at the south edge and drives one balanced tree for all core
 flops, macros and clock gates. ``apb_clk`` enters at the north centre and drives
-only the APB half of the slice, a few hundred flops. Clock gates are
-``ICGx2_ASAP7_75t_R`` or larger. The skew at the port registers of each edge is
-kept small, because the port budgets include clock latency.
+only the APB half of the slice, 374 flops in the routed run. Clock gates are
+``ICGx2_ASAP7_75t_R`` or larger. The trees are built with a skew bound of 30 ps
+and a slew bound of 60 ps on M4 to M7, because the port budgets include clock
+latency and leave no room for skew spent on timing. The SRAM clock pins are
+hung on the register tree, each behind its own buffer on the nearest leaf net.
+A tree of their own clocked them far ahead of the registers and cost hold
+buffers at every SRAM input.
 
 Power grid
 ==========
 
 * M1 and M2 rails along the standard-cell rows.
-* M5 and M6 straps over the standard cells. Every macro's M4 supply pins are
-  strapped from M5.
-* M7 straps over the macros and the core.
+* M5, M6 and M7 straps over the core, M7 over the macros as well.
+* Every macro's M4 supply bars are strapped by M5 and M6 straps of their own,
+  which connect to the core grid's M7.
 * An M8 and M9 mesh, with the block's supply pins on M9.
 
-Signal routing uses M1 to M7, and M8 and M9 carry only power. Static IR drop is
+Signal routing uses M2 to M7, M1 holds only cell pins, and M8 and M9 carry only
+power. Static IR drop is
 at most 3% on each rail (VDD and VSS). The block is flat, so the whole 3% is its
 own. For the IR analysis the macros are taken at 3 mW for each
 ``fakeram_256x64`` and 2 mW for each ``fakeregfile_128x64`` and
@@ -807,16 +895,21 @@ writes the modified copy of the kit under ``build/`` at build time.
 
 This is the plan:
 
-* The frozen design already avoids every banned cell. Synthesis and the layout
-  flow never use XOR2xp5, XNOR2xp5 or an SLVT flop, and the clock-gate wrapper
-  uses ICGx2. The ECO then has no cell to swap for the ban and only absorbs the
-  capacitance increase.
+* The frozen design already avoids every banned cell. XOR2xp5, XNOR2xp5,
+  ICGx1 and the SLVT flops, latches and clock gates are on the dont-use lists
+  of synthesis and of every repair step in the layout, and the clock-gate
+  wrapper instantiates ICGx2. The ECO then has no cell to swap for the ban and
+  only absorbs the capacitance increase.
 * The capacitance increase costs about 5% of a wire-heavy path, up to about
-  50 ps of a 1 ns cycle. The frozen design therefore keeps about 50 ps of setup
-  margin at SS inside its flow.
+  50 ps of a 1 ns cycle. The repair after the clock trees and after global
+  routing therefore keeps 50 ps of setup margin at SS.
 * The capacitance change also moves clock arrival times by different amounts on
-  different branches of the tree. The frozen design keeps about 10 ps of hold
-  margin at FF for it.
+  different branches of the tree. The same repair keeps 10 ps of hold margin at
+  FF for it.
 * The limits themselves are not changed. The ECO resizes cells and adds buffers
-  in the placement room kept around the CRC and comparator logic, with outline,
-  pins and macro placement unchanged, and reports every instance it changed.
+  in the free placement area, with outline, pins and macro placement unchanged,
+  and reports every instance it changed.
+
+The routed run (R5) ends with +69.9 ps of setup slack at SS and +5.5 ps of hold
+slack at FF, so the setup margin holds and the hold margin does not. The ECO
+has not been run.

@@ -107,3 +107,12 @@ $(LAYOUT_DIR)/final.png: $(LAYOUT_DIR)/final.def flow/picture.tcl
 final-picture: $(LAYOUT_DIR)/final.png
 
 .PHONY: cts global-route route gds final-picture
+
+# CELL CHECK
+# SLVT share and the late kit update's banned cells, on the routed design
+check-cells: $(LAYOUT_DIR)/final.def
+	$(OPENROAD) -no_init -exit flow/check_cells.tcl > $(LAYOUT_LOGS)/check_cells.log 2>&1 || \
+	  { grep -E "^(FAIL|check)" $(LAYOUT_LOGS)/check_cells.log; exit 1; }
+	@grep -E "^(ok|check)" $(LAYOUT_LOGS)/check_cells.log
+
+.PHONY: check-cells

@@ -505,6 +505,12 @@ module p2l_sorter
     ram_write_data <= write_lane[0];
   end
 
+  // A run buffer word is never read in the cycle it is written
+  for (genvar b = 0; b < 2; b++) begin : g_run_collision
+    a_read_during_write : assert property (@(posedge clk) disable iff (rst !== 1'b0)
+      !(ram_write_enable[b] && run_read_enable[b] && (run_read_address[b] == ram_write_address)));
+  end
+
   p2l_sram_128x64_2p u_run0 (
     .clk           (clk),
     .write_enable  (ram_write_enable[0]),

@@ -167,6 +167,10 @@ module p2l_validity #(
   logic                response_unexpected;
   logic [63:0]         context_word;
 
+  // A tracking word is never read in the cycle it is written
+  a_read_during_write : assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    !(lookup_issue && response_expected && (lookup_tag == response_tag)));
+
   p2l_sram_64x64_2p u_tracking (
     .clk(clk),
     .write_enable(lookup_issue),
