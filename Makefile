@@ -35,6 +35,7 @@ synth: build/synth/p2l_engine.v
 include flow/layout.mk
 include model/model.mk
 include tb/bench.mk
+include tests/tests.mk
 
 clean:
 	rm -rf build/synth build/layout build/tb build/model
@@ -49,9 +50,10 @@ ci:
 	signoff run $(SIGNOFF_CONFIG) --early build/layout/3_place.def --out build/signoff/early -j $(THREADS)
 
 # Whole sign-off of the routed design, then the project's own checks. Outside CI.
-OWN_CHECKS := check-floorplan check-cells
+OWN_CHECKS := check-floorplan check-cells x-check
 
 signoff: build/layout/final.gds
 	signoff run $(SIGNOFF_CONFIG) -j 4 --out build/signoff/p2l_engine; status=$$?; \
 	$(MAKE) $(OWN_CHECKS) THREADS=$(THREADS) || status=1; \
+	$(MAKE) scan-shift SCAN_NETLIST=build/layout/final.v || status=1; \
 	exit $$status

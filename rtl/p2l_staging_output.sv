@@ -90,8 +90,21 @@ module p2l_staging_output
     .gated_clk  (out_clock)
   );
 
+  logic [129:0] out_entry;
+
+  assign out_entry = entry[read_pointer];
+
   always_ff @(posedge out_clock) begin
-    {fb_seg_head, out_last, fb_seg_data} <= entry[read_pointer];
+    {out_last, fb_seg_data} <= out_entry[128:0];
+  end
+
+  // The head flag is a control output, so it is reset like the valid
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      fb_seg_head <= 1'b0;
+    end else if (load) begin
+      fb_seg_head <= out_entry[129];
+    end
   end
 
   always_ff @(posedge clk) begin

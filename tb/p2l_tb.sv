@@ -1145,7 +1145,6 @@ module p2l_tb;
     end
     if (mc_ack_ready !== 1'b1) fail("mc_ack_ready not high out of reset");
     if ($isunknown({fb_cmp_ready, fb_vic_ready, mc_rsp_ready})) fail("a ready of the design is unknown");
-    if (scan_out !== 8'h00) fail("scan_out not low");
   endtask
 
   task automatic refill_append();
@@ -1933,6 +1932,47 @@ module p2l_tb;
       wait_idle(20000);
     end
 
+    // a pending copy with the record's own sequence never blocks it, whichever entry holds the copy
+    for (int round = 0; round < 4; round++) begin
+      int count;
+      bit two_lanes;
+      logic [15:0] flip;
+      two_lanes = round % 2 == 0;
+      count = two_lanes ? 30 : 17;
+      flip = (round < 2) ? 16'h0000 : 16'hffff;
+      id = new_victim(synthetic_segment, count);
+      synthetic_segment++;
+      index = id % VICTIM_RING;
+      for (int slot = 0; slot < count; slot++) begin
+        lba = {8'h57, 8'(round), 8'(slot), 16'(random_word())};
+        base = 16'((slot * 40503) ^ 16'h5a3c) ^ flip;
+        victim_word[index][slot] = make_record(lba, base);
+        map_ppa[lba] = make_ppa(victim_segment[index], slot);
+        map_sequence[lba] = base;
+        last_sequence[lba] = base;
+      end
+      for (int slot = 0; slot < count; slot += two_lanes ? 2 : 1) begin
+        if (two_lanes) begin
+          beat = make_beat(make_lane(victim_word[index][slot][39:0], victim_word[index][slot][55:40], 12, 1'b0),
+                           make_lane(victim_word[index][slot + 1][39:0], victim_word[index][slot + 1][55:40], 12, 1'b0));
+          beat.hold_ack = 2'b11;
+        end else begin
+          beat = make_beat(make_lane(victim_word[index][slot][39:0], victim_word[index][slot][55:40], 12, 1'b0),
+                           idle_lane());
+          beat.hold_ack = 2'b01;
+        end
+        cmp_queue.push_back(beat);
+      end
+      while (cmp_queue.size() > 0 || fb_cmp_valid) @(posedge core_clk);
+      wait_cycles(10);
+      queue_victim(id);
+      while (victim_active[index] || victim_queued[index]) @(posedge core_clk);
+      if (victim_relocated[index] != count)
+        fail($sformatf("equal-sequence round %0d: %0d of %0d records relocated", round, victim_relocated[index], count));
+      release_held_acks();
+      wait_idle(20000);
+    end
+
     for (int trial = 0; trial < 6; trial++) begin
       id = new_victim(synthetic_segment, 1);
       synthetic_segment++;
@@ -2044,6 +2084,24 @@ module p2l_tb;
     append_mode = 0;
     wait_idle(30000);
     check_registers();
+
+    // Resets at many points of the merge tree's output, then whole segments behind them. Segments above 120
+    // records fill every way, and reverse-sorted ones finish the last ways first, so a way left waiting for its
+    // partner at the reset must not carry over into the next segment.
+    for (int trial = 0; trial < 32; trial++) begin
+      int start;
+      int limit;
+      send_synthetic(random_range(121, 128), (trial % 4 == 3) ? 0 : 2, 80, 0);
+      start = requests_seen;
+      limit = cycle + 3000;
+      while (requests_seen < start + (trial * 3) % 48 && cycle < limit) @(posedge core_clk);
+      wait_cycles(trial % 3);
+      pulse_core_reset(minimum_reset());
+      wait_out_of_reset();
+      for (int segment = 0; segment < 2; segment++) send_synthetic(random_range(121, 128), segment, 80, 0);
+      wait_idle(30000);
+    end
+    check_registers();
   endtask
 
   function automatic int outstanding_tags();
@@ -2053,15 +2111,82 @@ module p2l_tb;
     return busy;
   endfunction
 
+  // The core's CTRL copy as the ports show it: fb_cmp_ready for APPEND_EN, a one-record victim for GC_EN and a
+  // closed segment for DRAIN_EN
+  task automatic check_control_effect(input logic [2:0] expected, input string label);
+    int markers;
+    int headers;
+    bit drained;
+    for (int check = 0; check < 8; check++) begin
+      @(posedge core_clk);
+      if (fb_cmp_ready !== expected[0]) fail($sformatf("fb_cmp_ready %b with CTRL %h (%s)", fb_cmp_ready, expected, label));
+    end
+    markers = marker_cycles.size();
+    queue_victim(synthetic_victim(1, 0, 100, 100));
+    wait_cycles(80);
+    if ((marker_cycles.size() > markers) != expected[2])
+      fail($sformatf("victim segment %s with CTRL %h (%s)", marker_cycles.size() > markers ? "taken" : "held",
+                     expected, label));
+    if (expected[0]) begin
+      headers = header_cycles.size();
+      push_beat(host_lane(fresh_lba, int'(fresh_lba % 16), 1'b1), idle_lane());
+      fresh_lba++;
+      wait_cycles(60);
+      drained = header_cycles.size() > headers;
+      if (drained != expected[1])
+        fail($sformatf("closed segment %s with CTRL %h (%s)", drained ? "drained" : "held", expected, label));
+    end
+  endtask
+
+  // Writes land at every phase of the resend loop. After the last one, fb_cmp_ready must show its APPEND_EN once
+  // the given apb_clk and core_clk periods have passed since the access cycle, plus the core cycle of the ready flop.
+  task automatic control_follow(input int trials, input int apb_periods, input int core_periods, input string label);
+    real bound;
+    logic [2:0] control;
+    realtime written;
+    realtime deadline;
+    realtime last_wrong;
+    realtime worst;
+    int writes;
+    worst = 0;
+    bound = real'(apb_periods) * APB_PERIOD + real'(core_periods + 1) * core_period;
+    for (int trial = 0; trial < trials; trial++) begin
+      writes = 1 + trial % 3;
+      repeat (random_range(0, 5)) @(posedge apb_clk);
+      for (int write = 0; write < writes; write++) begin
+        control = 3'(random_word());
+        if (write == writes - 1) control[0] = 1'(trial % 2);
+        apb_write(12'h004, {29'h0, control});
+        if (write < writes - 1) repeat (random_range(0, 2)) @(posedge apb_clk);
+      end
+      written = $realtime - APB_PERIOD / 2.0;
+      deadline = written + bound;
+      last_wrong = written;
+      while ($realtime < deadline + 8.0 * core_period) begin
+        @(posedge core_clk);
+        if (fb_cmp_ready !== control[0]) begin
+          last_wrong = $realtime;
+          if ($realtime > deadline) begin
+            fail($sformatf("fb_cmp_ready %b %0.1f ns after CTRL %h was written (%s, trial %0d, %0d writes)",
+                           fb_cmp_ready, $realtime - written, control, label, trial, writes));
+            break;
+          end
+        end
+      end
+      if (last_wrong - written > worst) worst = last_wrong - written;
+    end
+    $display("%s: fb_cmp_ready followed CTRL within %0.1f ns, bound %0.1f ns", label, worst, bound);
+    check_control_effect(control, label);
+    apb_write(12'h004, 32'h7);
+    wait_idle(2000);
+  endtask
+
   // Every reset position across a CTRL crossing, after odd and even numbers of writes
   task automatic run_control_crossing();
-    logic [31:0] value;
     logic [31:0] expected;
     logic [2:0] control;
+    real nominal;
     int iteration;
-    bit drained;
-    int headers;
-    int markers;
     iteration = 0;
     ack_latency = 10;
     for (int kind = 0; kind < 2; kind++) begin
@@ -2085,32 +2210,25 @@ module p2l_tb;
           expected = (kind == 0) ? {29'h0, control} : 32'h7;
           apb_expect(12'h004, expected, $sformatf("CTRL after reset %0d at +%0d ns", kind, offset));
           wait_cycles(4);
-          for (int check = 0; check < 8; check++) begin
-            @(posedge core_clk);
-            if (fb_cmp_ready !== expected[0])
-              fail($sformatf("fb_cmp_ready %b with CTRL %h (reset %0d at +%0d ns, %0d writes)", fb_cmp_ready,
-                             expected, kind, offset, writes));
-          end
-          markers = marker_cycles.size();
-          queue_victim(synthetic_victim(1, 0, 100, 100));
-          wait_cycles(80);
-          if ((marker_cycles.size() > markers) != expected[2])
-            fail($sformatf("victim segment %s with CTRL %h (reset %0d at +%0d ns, %0d writes)",
-                           marker_cycles.size() > markers ? "taken" : "held", expected, kind, offset, writes));
-          if (expected[0]) begin
-            headers = header_cycles.size();
-            push_beat(host_lane(fresh_lba, offset % 16, 1'b1), idle_lane());
-            fresh_lba++;
-            wait_cycles(60);
-            drained = header_cycles.size() > headers;
-            if (drained != expected[1])
-              fail($sformatf("closed segment %s with CTRL %h", drained ? "drained" : "held", expected));
-          end
+          check_control_effect(expected[2:0], $sformatf("reset %0d at +%0d ns, %0d writes", kind, offset, writes));
           if (expected != 32'h7) apb_write(12'h004, 32'h7);
           wait_idle(2000);
         end
       end
     end
+
+    // Writes during a crossing. The 4 plus 4 period bound is given for the nominal clocks. With core_clk slower
+    // than apb_clk one resend round and the delivery take up to 3 apb_clk plus 7 core_clk periods, so there the
+    // run checks only that the core ends with the last value written, within a generous 8 plus 16.
+    control_follow(60, 4, 4, "nominal clocks");
+    nominal = core_period;
+    @(posedge core_clk);
+    core_period = 2.0 * APB_PERIOD;
+    wait_cycles(4);
+    control_follow(40, 8, 16, "core_clk at twice the apb_clk period");
+    @(posedge core_clk);
+    core_period = nominal;
+    wait_cycles(4);
     check_registers();
   endtask
 

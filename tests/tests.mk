@@ -1,0 +1,53 @@
+# Netlist and four-state checks outside the testbench: make -f tests/tests.mk scan-shift x-check
+
+FLOW_HOME ?= /opt/orfs/flow
+TEST_JOBS ?= 6
+
+.PHONY: scan-shift x-check
+
+# SCAN SHIFT
+# The layout flow may rewrite its outputs at any time, so the netlist and chain list are copied first.
+SCAN_DIR := build/tests/scan_shift
+SCAN_NETLIST ?= build/layout/3_place.v
+SCAN_CHAINS ?= build/layout/p2l_engine.chains
+SCAN_KIT := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+SCAN_CELLS := $(wildcard $(SCAN_KIT)/asap7sc7p5t_*_201020.v) $(SCAN_KIT)/empty.v
+SCAN_SEQUENTIAL := $(SCAN_KIT)/asap7sc7p5t_SEQ_RVT_TT_220101.v
+SCAN_MACROS := tests/scan_shift/macro_stubs.v
+
+scan-shift:
+	@mkdir -p $(SCAN_DIR)
+	cp $(SCAN_NETLIST) $(SCAN_DIR)/netlist.v
+	cp $(SCAN_CHAINS) $(SCAN_DIR)/chains.txt
+	python3 tests/scan_shift/prepare.py --netlist $(SCAN_DIR)/netlist.v --chains $(SCAN_DIR)/chains.txt \
+	  --kit $(filter-out %empty.v,$(SCAN_CELLS)) $(SCAN_SEQUENTIAL) \
+	  --aliases $(SCAN_DIR)/aliases.v --arguments $(SCAN_DIR)/chains.args
+	rm -rf $(SCAN_DIR)/obj
+	verilator --binary --timing -j $(TEST_JOBS) --threads 1 --output-groups 48 -MAKEFLAGS "OPT_FAST=-O1 OPT_SLOW=-O0" \
+	  -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-SPECIFYIGN --timescale 1ns/1ps \
+	  --top-module scan_shift_tb -Mdir $(SCAN_DIR)/obj tests/scan_shift/scan_shift_tb.sv $(SCAN_DIR)/netlist.v \
+	  $(SCAN_DIR)/aliases.v tests/scan_shift/cells.v $(SCAN_MACROS) $(addprefix -v ,$(SCAN_CELLS)) > $(SCAN_DIR)/build.log 2>&1 \
+	  || { grep -E "%Error" $(SCAN_DIR)/build.log | head -20; exit 1; }
+	$(SCAN_DIR)/obj/Vscan_shift_tb $$(cat $(SCAN_DIR)/chains.args) | tee $(SCAN_DIR)/run.log
+
+# X CHECK
+# Control outputs of the RTL must be known once reset has acted, from a start with every register, memory
+# and input unknown.
+ifndef SIM_TOOL
+include tools/tools.mk
+endif
+
+X_DIR := build/tests/x_check
+X_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+X_FILES := $(X_RTL) tb/p2l_ref_pkg.sv tb/models/fakeram_256x64.v tb/models/fakeregfile_128x64.v \
+           tb/models/fakeregfile_64x64.v tests/x_check/x_check_tb.sv
+X_SEEDS ?= 1 2
+
+x-check:
+	@mkdir -p $(X_DIR)
+	@printf '%s\n' $(X_FILES) "-v $(SCAN_SEQUENTIAL)" > $(X_DIR)/files.f
+	@for seed in $(X_SEEDS); do \
+	  $(call four_state_sim,$(X_DIR)/files.f,x_check_tb,+seed=$$seed) > $(X_DIR)/seed$$seed.log 2>&1; \
+	  status=$$?; grep -E "^x-check|Error|error" $(X_DIR)/seed$$seed.log | head -12; \
+	  [ $$status -eq 0 ] || { echo "x-check seed $$seed failed, see $(X_DIR)/seed$$seed.log"; exit 1; }; \
+	done
