@@ -22,3 +22,6 @@ tool_versions:
 equiv: build/layout/3_place.odb
 	P2L_RTL_FILES="$(RTL_FILES)" P2L_SYNTH_STAGES="$(abspath build/synth/stages)" \
 	  tools/equiv.sh build/layout/3_place.v build/equiv $(THREADS)
+
+# four-state simulation from X: $(call four_state_sim,FILE_LIST,TOP,PLUSARGS); an $error fails the command
+four_state_sim = poppy sim -f $(1) --top $(2) -nospecify --timescale 1ns/1ps --threads 1 --build-threads 4 $(3)
