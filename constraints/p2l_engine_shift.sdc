@@ -43,7 +43,7 @@ set core_outside [at_mean_arrival core_clk]
 set apb_outside [at_mean_arrival apb_clk]
 
 # CORE CLOCK PORTS
-set core_inputs [p2l_ports {fb_* mc_* rl_* scan_* core_rst_n} input]
+set core_inputs [p2l_ports {fb_* mc_* rl_* scan_*} input]
 set core_outputs [p2l_ports {fb_* mc_* rl_* scan_*} output]
 set_input_delay {*}$core_outside -max 3000 $core_inputs
 set_input_delay {*}$core_outside -min 0 $core_inputs
@@ -51,7 +51,7 @@ set_output_delay {*}$core_outside -max 3000 $core_outputs
 set_output_delay {*}$core_outside -min 0 $core_outputs
 
 # APB CLOCK PORTS
-set apb_inputs [p2l_ports {apb_p* apb_rst_n} input]
+set apb_inputs [p2l_ports apb_p* input]
 set apb_outputs [p2l_ports apb_* output]
 set_input_delay {*}$apb_outside -max 3000 $apb_inputs
 set_input_delay {*}$apb_outside -min 0 $apb_inputs
@@ -59,8 +59,8 @@ set_output_delay {*}$apb_outside -max 3000 $apb_outputs
 set_output_delay {*}$apb_outside -min 0 $apb_outputs
 
 # ASYNCHRONOUS RESETS
-# The resets stay inactive through a scan load and enter through synchronizers, so
-# their pins keep only the setup budget above
+# Both resets are asynchronous at the pins and enter through reset synchronizers
+set_max_delay 1000 -ignore_clock_latency -from [get_ports {core_rst_n apb_rst_n}]
 set_false_path -hold -from [get_ports {core_rst_n apb_rst_n}]
 
 # CLOCK CROSSINGS
