@@ -116,3 +116,17 @@ check-cells: $(LAYOUT_DIR)/final.def
 	@grep -E "^(ok|check)" $(LAYOUT_LOGS)/check_cells.log
 
 .PHONY: check-cells
+
+# HAND-OFF VIEWS
+# GDS, abstract LEF, Liberty at SS, TT and FF, netlist, SPEF, constraints and the pin order
+VIEW_DIR := build/views
+
+$(VIEW_DIR)/p2l_engine_ss.lib: $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.gds flow/views.tcl
+	@mkdir -p $(VIEW_DIR) $(LAYOUT_LOGS)
+	for corner in SS TT FF; do \
+	  P2L_VIEW_CORNER=$$corner $(call layout,flow/views.tcl,$(LAYOUT_LOGS)/views_$$corner.log) || exit 1; \
+	done
+
+views: $(VIEW_DIR)/p2l_engine_ss.lib
+
+.PHONY: views
