@@ -230,9 +230,10 @@ report_cts -out_file ${report}_tree.rpt
 
 # REPAIR
 # The setup and hold margins are kept for the late kit update, whose ECO must close without
-# moving macros, pins or the outline
+# moving macros, pins or the outline. A 10 ps hold margin cost 2,000 delay cells, pushed the
+# block over 100,000 cells and left the routed hold slack only 0.9 ps better than 5 ps does.
 set setup_margin 50                        ;# at ss
-set hold_margin 10                         ;# at ff
+set hold_margin 5                          ;# at ff
 repair_design
 report_stage "After repair_design"
 repair_timing -setup_margin $setup_margin -hold_margin $hold_margin

@@ -61,3 +61,11 @@ The hold margin at FF stays under the 10 ps kept for the late kit update,
 because no repair runs after detailed routing. A trial that repaired scan
 paths for hold without the margin, apart from the functional paths, raised
 the cell count and lost 140 ps of setup, so it was dropped.
+
+A second trial repaired with a 5 ps hold margin in place of 10 ps, on the same
+placement. It ended at 99,501 cells (14,531 buffers) against 101,526, with a
+routed hold slack at FF of +6.0 ps against +6.9 ps and setup at SS of
++54.9 ps against +58.8 ps. The flow now uses 5 ps: the larger margin bought
+0.9 ps of final slack for 2,000 cells and took the block over the locked
+100,000-cell ceiling. The hold margin kept for the late kit update is
+therefore about 6 ps, not the 10 ps planned.
