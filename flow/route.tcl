@@ -95,6 +95,9 @@ if {$step ne "detailed"} {
   estimate_parasitics -global_routing
   report_stage "After global routing"
   set before [dict get [cell_counts] buffers]
+  # Extracted wires at sign-off are slower than these estimates, so the repairs keep every
+  # slew 40 ps under the library's 320 ps limit
+  set_max_transition 280 [current_design]
   repair_design
   repair_timing -setup_margin $setup_margin -hold_margin $hold_margin
   puts "Buffers added at global routing: [expr {[dict get [cell_counts] buffers] - $before}]"
