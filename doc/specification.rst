@@ -904,12 +904,21 @@ This is the plan:
   50 ps of a 1 ns cycle. The repair after the clock trees and after global
   routing therefore keeps 50 ps of setup margin at SS.
 * The capacitance change also moves clock arrival times by different amounts on
-  different branches of the tree. The same repair keeps 10 ps of hold margin at
-  FF for it.
+  different branches of the tree. The plan kept 10 ps of hold margin at FF for
+  it. The repair now keeps 5 ps, because 10 ps cost about 2,000 delay cells and
+  took the block over the 100,000-cell ceiling for 0.9 ps of final slack
+  (``runs/r05_first_route.rst``).
 * The limits themselves are not changed. The ECO resizes cells and adds buffers
   in the free placement area, with outline, pins and macro placement unchanged,
   and reports every instance it changed.
 
-The routed run (R5) ends with +69.9 ps of setup slack at SS and +5.5 ps of hold
-slack at FF, so the setup margin holds and the hold margin does not. The ECO
-has not been run.
+The routed run R7 ends near +53 ps of setup slack at SS and +5 ps of hold slack
+at FF (sign-off figures in the README), so the setup margin holds and the hold
+margin is half of the plan's. The ECO has not been run.
+
+RTL freeze
+==========
+
+The RTL is frozen at commit d805f2f, after the first whole sign-off runs. A
+later change to ``rtl/`` needs a reason from a sign-off report, a review or a
+failing test, and its run record names it.
