@@ -14,7 +14,8 @@ R2     b3101c6     placement       -1051      -1051      not run    5 est.    n/
 R3     389e753     placement       -29.3      -29.3      not run    5 est.    n/a    21,820     `r02_first_placement.rst`
 R4     389e753     placement       +30.9      0          not run    5 est.    n/a    21,820     `r02_first_placement.rst`
 R5     d76df05     routed, GDS     +77.1 so   0          +4.9 so    0         0      23,071     `r05_first_route.rst`
-R6     3a46cd7     routed, GDS     +58.8      0          +6.9       0         0      n/a        `r05_first_route.rst`
+R6     3a46cd7     routed, GDS     +52.4 so   0          +6.6 so    0         0      n/a        `r05_first_route.rst`
+R7     61e6dfc     sign-off PASS   +51.4 so   0          +4.9 so    0         0      22,749     `r07_signoff.rst`
 =====  ==========  ==============  =========  =========  =========  ========  =====  =========  =========================
 
 Area is the standard-cell and macro area (synthesis), or the placed area with
