@@ -1581,7 +1581,7 @@ module p2l_tb;
   endtask
 
   // ------------------------------------------------------------------
-  // SEQUENCING HELPERS
+  // SEQUENCING TASKS
   // ------------------------------------------------------------------
 
   task automatic wait_cycles(input int count);
