@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-cells = 100000                       # ceiling: twice the planned 50,000 placed cells
+cells = 80000                        # planned size, from the first synthesis at 8 sorting lanes
 
 [limits]
 ir_drop_pct = 3.0                    # static drop on each rail
@@ -85,3 +85,8 @@ max = 128
 [[goal]]
 figure = "bench_append_cycles_per_segment"
 max = 128
+
+# OUTLINE, FROM 52% STARTING UTILIZATION AT RTL FREEZE
+[[goal]]
+figure = "die_area_um2"
+max = 42400
