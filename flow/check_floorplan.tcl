@@ -63,11 +63,17 @@ if {abs($utilization - $core_utilization) > 0.015} {
   pass [format "utilization at the floorplan %.1f%% (target %.0f%%)" [expr {100 * $utilization}] [expr {100 * $core_utilization}]]
 }
 lassign [box_um $block [$block getDieArea]] die_llx die_lly die_urx die_ury
-set aspect [expr {($die_urx - $die_llx) / ($die_ury - $die_lly)}]
-if {abs($aspect - $die_aspect) > 0.02} {
-  fail [format "die aspect %.3f, target %.2f" $aspect $die_aspect]
+set die_width [expr {$die_urx - $die_llx}]
+set die_height [expr {$die_ury - $die_lly}]
+set outline_ok [expr {abs($die_width - $core_width - 2 * $core_margin) < 1e-3 &&
+                      abs($die_height - $core_height - 2 * $core_margin) < 1e-3 &&
+                      abs($urx - $llx - $core_width) < 1e-3 && abs($ury - $lly - $core_height) < 1e-3}]
+set outline [format "die %.3f x %.3f um (%.1f um2, %.3f:1), core %.3f x %.3f um" $die_width $die_height \
+  [expr {$die_width * $die_height}] [expr {$die_width / $die_height}] [expr {$urx - $llx}] [expr {$ury - $lly}]]
+if {$outline_ok} {
+  pass "$outline, the frozen outline"
 } else {
-  pass [format "die %.3f x %.3f um, aspect %.3f" [expr {$die_urx - $die_llx}] [expr {$die_ury - $die_lly}] $aspect]
+  fail "$outline, frozen core [format %.3f $core_width] x [format %.3f $core_height] um"
 }
 
 # PLACED DESIGN

@@ -40,8 +40,8 @@ puts [format "Cells %.1f um2, scan flops add %.1f um2 on %d flops, macros %.1f u
   $cell_area $scan_area $flop_count $macro_area]
 
 # CORE AND DIE SIZE
-# The die is 1.6:1 and the core is what is left inside the margin. With core area A, margin m
-# and aspect a, the core height solves a*h^2 + 2m(a-1)h - A = 0.
+# The outline is frozen, so a change of the netlist moves neither pins nor macros. Utilization
+# is only measured here, and judged by the floorplan check.
 foreach lib [$db getLibs] {
   set found [$lib findSite $site]
   if {$found ne "NULL"} {
@@ -50,11 +50,11 @@ foreach lib [$db getLibs] {
 }
 set row_height [um [$site_master getHeight]]
 set site_width [um [$site_master getWidth]]
-set core_target [expr {$placed_area / $core_utilization}]
-set b [expr {2.0 * $core_margin * ($die_aspect - 1)}]
-set core_height [expr {(-$b + sqrt($b * $b + 4.0 * $die_aspect * $core_target)) / (2.0 * $die_aspect)}]
-set core_height [expr {round($core_height / $row_height) * $row_height}]
-set core_width [expr {ceil($core_target / $core_height / $site_width) * $site_width}]
+foreach {length step} [list $core_width $site_width $core_height $row_height] {
+  if {abs($length / $step - round($length / $step)) > 1e-6} {
+    error "core length $length um is off the $step um grid"
+  }
+}
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
 puts [format "Core %.3f x %.3f um (%.1f um2, utilization %.2f%%), die %.3f x %.3f um (%.3f:1)" \
