@@ -364,7 +364,9 @@ reset.
 Relocation, rl
 --------------
 
-Bit 127 tells an entry from an end-of-segment marker.
+Bit 127 tells a relocation entry from a standalone end-of-segment marker. Bit
+88 is set only on the entry that ends its segment, which then also carries the
+segment's counts.
 
 .. list-table::
    :header-rows: 1
@@ -383,7 +385,19 @@ Bit 127 tells an entry from an end-of-segment marker.
      - [87:56]
      - old PPA, the page in the victim segment
    * -
-     - [126:88]
+     - [88]
+     - end of segment
+   * -
+     - [103:96]
+     - records relocated, with [88] = 1 (else 0)
+   * -
+     - [111:104]
+     - records stale (map miss or hazard hit), with [88] = 1 (else 0)
+   * -
+     - [119:112]
+     - records with a bad CRC, with [88] = 1 (else 0)
+   * -
+     - others
      - 0
    * - marker, [127] = 1
      - [24:0]
@@ -401,12 +415,21 @@ Bit 127 tells an entry from an end-of-segment marker.
      - others
      - 0
 
-The three counts of a marker add up to the segment's record count. A marker
-is sent once every record of its segment has been decided, and after every
-entry of its segment. Markers and entries of different segments can leave out
-of order. Entries of the next segment can come before a segment's marker, and
-a short segment of the other parity can get its marker before an older
-segment. An entry belongs to the segment named in its old PPA.
+Every segment ends exactly once on ``rl``, either with an entry whose bit 88
+is set or with a marker, never both. The end is sent once every record of the
+segment has been decided, and after every other entry of the segment. Its
+three counts add up to the segment's record count, and an end entry counts
+itself as relocated. An end entry's segment number is in its old PPA
+([87:63]), and a marker's in [24:0].
+
+The end rides on the entry of the segment's last decided record when that
+record is live. When the last decided record is stale, a marker takes its
+output slot. When the segment's last record is taken with no lookup of the
+segment undecided (a segment without lookups, or a long tail of records with
+a bad CRC), a marker waits for a free output slot. Markers and entries of
+different segments can leave out of order. Entries of the next segment can
+come before a segment's end, and a short segment of the other parity can end
+before an older segment. An entry belongs to the segment named in its old PPA.
 
 A relocation entry means that the record was live when its response was
 compared. It does not prove that the record is still live when the copy's
@@ -662,7 +685,7 @@ A bad victim header
 
 A CRC error in a victim record
   The record is sorted like any other, never looked up, counted in CRC_ERRORS
-  (setting ERR[0]) and in its segment's marker.
+  (setting ERR[0]) and in its segment's end.
 
 An APB write during a crossing
   CTRL takes the write at once. The crossing in flight carries the older value,

@@ -288,7 +288,8 @@ ports.
   and not yet decided.
 
 The first record of a segment waits until its parity has no lookup outstanding
-and its end-of-segment marker is queued, and then latches the segment number.
+and its segment end (marker or end entry) is queued, and then latches the
+segment number.
 Short segments and records that are never looked up would otherwise let a third
 segment overwrite a number still in use. A record with a bad CRC is counted and
 skipped without a lookup.
@@ -331,19 +332,35 @@ again from R+2.
 
 ``mc_rsp_ready`` comes from a flop and is driven by output credits. Every
 accepted response holds a place in the output queue until it is dropped or
-leaves on ``rl``, so the pipeline behind the response port never stalls. When
+leaves on ``rl``, so the pipeline behind the response port never stalls. A
+stale last record is not dropped in this sense. Its place passes to the marker
+that replaces it and is freed when that marker leaves. When
 the map cache answers faster than ``rl`` drains, responses wait at the map
 cache.
 
-When every record of a segment has been decided, its end-of-segment marker,
-with the segment's counts, takes the output slot of a cycle in which the
-compare stage holds no relocation candidate. A map miss leaves such a cycle,
-and so does any cycle without a response in the compare stage. The marker
-waits up to 24 cycles (``MARKER_PATIENCE``) for one. Only then does it hold back
-one output credit and force one gap in ``mc_rsp_ready``, and none is forced
-while a gap is already on its way. A forced gap holds back every later
+Each parity keeps one end-pending bit, set in the cycle its segment's last
+record is taken and cleared by whichever path queues the segment's end. In the
+decision cycle (R+3) a record is the last of its segment when that bit was
+already set at the start of the cycle and no other lookup of the parity is
+undecided. Its output slot then carries the segment's end with the counts. A
+live last record leaves as an entry with bit 88 set and the counts in its
+reserved bits. A stale last record (map miss or hazard hit) gives its slot to a
+standalone marker. Either way the segment costs no beat beyond its records.
+The counts leave out the last record in R+3 and it is added in R+4, so the
+hazard result drives no wide multiplexer.
+
+Only when the last record is taken with no lookup of its parity undecided (a
+segment without lookups, or a tail of bad-CRC records longer than the lookup
+pipeline) is no lookup left to carry the end. A marker then waits for a cycle in
+which the compare stage holds neither a relocation candidate nor another
+segment's last record, and an output credit is free. A map miss leaves such a
+cycle, and so does any cycle without a response in the compare stage. The
+marker waits up to 24 cycles (``MARKER_PATIENCE``) for one. Only then does it
+hold back one output credit and force one gap in ``mc_rsp_ready``, and none is
+forced while a gap is already on its way. A forced gap holds back every later
 response of the map cache's in-order pipeline, and at a map latency of 60 it
-cost a cycle a segment (129) when every marker forced one.
+costs a cycle of that segment. At L = 60 this needs a segment of about 39
+records or fewer that has no lookups at all.
 
 Hazard table (``p2l_hazard``)
 -----------------------------
@@ -500,11 +517,10 @@ lookup every L+3 cycles, and 64 tags sustain 64 / (L + 3) records a cycle.
 This reaches one record a cycle at L = 61. We set the bound at L <= 60, one
 cycle inside.
 
-The ``rl`` port takes one word a cycle, and a segment sends one entry for each
-live record and one marker. With every record of a segment live it needs 129
-beats, so the 128-cycle rate assumes that some records are stale. A map miss
-also leaves the marker a free output slot, so no response gap is forced. The ``workload`` run has about 20% of its records stale (2,455 of 3,072
-relocated).
+The ``rl`` port takes one word a cycle. A segment sends one entry for each
+live record, and its end rides on the last entry or takes the slot of a stale
+last record, so a segment needs at most as many beats as it has records,
+whatever the share of live records.
 
 Acknowledgments
 ---------------

@@ -115,7 +115,7 @@ module p2l_engine #(
 
   logic             emit_valid;
   logic             emit_stale;
-  logic [88:0]      emit_word;
+  logic [113:0]     emit_word;
   logic             emit_credit;
 
   logic [1:0]       count_appended;

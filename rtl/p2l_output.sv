@@ -9,7 +9,7 @@ module p2l_output #(
   // VALIDITY CHECK
   input  logic         emit_valid,
   input  logic         emit_stale,
-  input  logic [88:0]  emit_word,
+  input  logic [113:0]  emit_word,
   output logic         emit_credit,
 
   // RELOCATION PORT
@@ -21,7 +21,7 @@ module p2l_output #(
   localparam int POINTER_BITS = 3;
   localparam int COUNT_BITS = 3;
 
-  logic [88:0]             store [DEPTH];
+  logic [113:0]            store [DEPTH];
   logic [POINTER_BITS-1:0] write_pointer;
   logic [POINTER_BITS-1:0] read_pointer;
   logic [COUNT_BITS-1:0]   count;
@@ -32,7 +32,7 @@ module p2l_output #(
   logic                    pop;
   logic                    queue_write;
   logic                    port_load;
-  logic [88:0]             port_word;
+  logic [113:0]            port_word;
 
   // QUEUE CONTROL
 
@@ -65,7 +65,7 @@ module p2l_output #(
   for (genvar i = 0; i < DEPTH; i++) begin : g_store
     logic        write_enable;
     logic        gated_clk;
-    logic [88:0] word;
+    logic [113:0] word;
 
     assign write_enable = queue_write & (write_pointer == POINTER_BITS'(i));
 
@@ -111,7 +111,7 @@ module p2l_output #(
     end
   end
 
-  assign rl_data = {port_word[88], 39'd0, port_word[87:0]};
+  assign rl_data = {port_word[113], 7'd0, port_word[112:89], 7'd0, port_word[88], port_word[87:0]};
 
   // ASSERTIONS
 

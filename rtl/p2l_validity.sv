@@ -33,7 +33,7 @@ module p2l_validity #(
   // OUTPUT QUEUE
   output logic        emit_valid,
   output logic        emit_stale,
-  output logic [88:0] emit_word,
+  output logic [113:0] emit_word,
   input  logic        emit_credit,
 
   // COUNTER EVENTS
@@ -333,16 +333,24 @@ module p2l_validity #(
 
   // END MARKERS
 
-  logic [1:0]  marker_ready;
-  logic        marker_wait;
-  logic        marker_turn;
-  logic        marker_parity;
-  logic        marker_room;
-  logic        marker_insert;
-  logic [3:0]  credit;
-  logic [3:0]  credit_next;
-  logic [88:0] marker_word;
-  logic [88:0] entry_word;
+  logic [1:0]   marker_ready;
+  logic         marker_wait;
+  logic         marker_turn;
+  logic         marker_parity;
+  logic         marker_room;
+  logic         marker_insert;
+  logic [3:0]   credit;
+  logic [3:0]   credit_next;
+  logic [113:0] marker_word;
+  logic [113:0] entry_word;
+  logic         decide_valid;
+  logic         decide_parity;
+  logic         decide_page_ok;
+  logic         decide_hit;
+  logic         decide_end_stale;
+  logic [113:0] decide_word;
+  logic         relocate_event;
+  logic         drop_event;
 
   for (genvar p = 0; p < 2; p++) begin : g_marker_ready
     assign marker_ready[p] = marker_due[p] & (outstanding[p] == '0);
@@ -351,14 +359,33 @@ module p2l_validity #(
   assign marker_wait = |marker_ready;
   assign marker_parity = marker_ready[marker_turn] ? marker_turn : !marker_turn;
 
-  // A marker takes the output slot of a cycle with no relocation candidate, and
-  // only with a credit left over for the response that may be accepted now.
-  assign marker_room = credit > 4'(response_valid) + 4'(mc_rsp_ready);
-  assign marker_insert = marker_wait & !candidate & marker_room;
+  // SEGMENT END
+  // The last lookup of a segment is the one decided while its parity has taken its last record
+  // and has no other lookup undecided. Its slot carries the segment's end: on its entry when the
+  // record is live, or as a marker when it is stale. The counts here leave out that record,
+  // which is added a cycle later, so the hazard hit stays off the wide mux.
+  logic       decide_same;
+  logic       end_lookup;
+  logic [7:0] end_relocated;
+  logic [7:0] end_stale;
 
-  assign marker_word = {1'b1, 32'd0, crc_bad_total[marker_parity], stale_total[marker_parity],
+  assign decide_same = decide_valid & (decide_parity == query_parity);
+  assign end_lookup = query_valid & marker_due[query_parity]
+                    & (outstanding[query_parity] == 7'd1 + 7'(decide_same));
+  assign end_relocated = relocated_total[query_parity] + 8'(decide_same & relocate_event);
+  assign end_stale = stale_total[query_parity] + 8'(decide_same & drop_event);
+
+  // A waiting marker takes the output slot of a cycle with no relocation candidate and no
+  // segment end, and only with a credit left over for the response that may be accepted now.
+  assign marker_room = credit > 4'(response_valid) + 4'(mc_rsp_ready);
+  assign marker_insert = marker_wait & !candidate & !end_lookup & marker_room;
+
+  assign marker_word = {1'b1, 24'd0, 1'b0, 32'd0, crc_bad_total[marker_parity], stale_total[marker_parity],
                         relocated_total[marker_parity], 7'd0, segment_number[marker_parity]};
-  assign entry_word = {1'b0, segment_number[query_parity], query_slot, query_seq, query_lba};
+  assign entry_word = end_lookup
+                    ? {1'b0, crc_bad_total[query_parity], end_stale, end_relocated, 1'b1,
+                       segment_number[query_parity], query_slot, query_seq, query_lba}
+                    : {1'b0, 24'd0, 1'b0, segment_number[query_parity], query_slot, query_seq, query_lba};
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -370,31 +397,41 @@ module p2l_validity #(
 
   // DECISION
 
-  logic decide_valid;
-  logic decide_parity;
-  logic decide_page_ok;
-  logic relocate_event;
-  logic drop_event;
-
   always_ff @(posedge clk) begin
     if (rst) begin
       emit_valid <= 1'b0;
       emit_stale <= 1'b0;
       decide_valid <= 1'b0;
+      decide_hit <= 1'b0;
+      decide_end_stale <= 1'b0;
     end else begin
-      emit_valid <= candidate | marker_insert;
-      emit_stale <= candidate & query_hit;
+      emit_valid <= candidate | marker_insert | end_lookup;
+      emit_stale <= candidate & query_hit & !end_lookup;
       decide_valid <= query_valid;
+      decide_hit <= candidate & query_hit;
+      decide_end_stale <= end_lookup & !(candidate & !query_hit);
     end
   end
 
   always_ff @(posedge clk) begin
-    emit_word <= marker_insert ? marker_word : entry_word;
+    decide_word <= marker_insert ? marker_word : entry_word;
     decide_parity <= query_parity;
     decide_page_ok <= query_page_ok;
   end
 
-  assign relocate_event = decide_valid & decide_page_ok & !emit_stale;
+  // A stale last record hands its slot to a marker with its own count added, and a live one
+  // counts itself as relocated
+  always_comb begin
+    emit_word = decide_word;
+    if (decide_end_stale) begin
+      emit_word = {1'b1, 24'd0, 1'b0, 32'd0, decide_word[112:105], decide_word[104:97] + 8'd1,
+                   decide_word[96:89], 7'd0, decide_word[87:63]};
+    end else if (decide_word[88]) begin
+      emit_word[96:89] = decide_word[96:89] + 8'd1;
+    end
+  end
+
+  assign relocate_event = decide_valid & decide_page_ok & !decide_hit;
   assign drop_event = decide_valid & !relocate_event;
 
   always_ff @(posedge clk) begin
@@ -406,7 +443,7 @@ module p2l_validity #(
     end else begin
       count_relocated <= relocate_event;
       count_map_miss <= decide_valid & !decide_page_ok;
-      count_hazard_hit <= emit_stale;
+      count_hazard_hit <= decide_hit;
       count_unexpected_tag <= response_unexpected;
     end
   end
@@ -423,7 +460,8 @@ module p2l_validity #(
   assign issue_parity_mask = lookup_issue ? take_mask : 2'b00;
   assign skip_parity_mask = record_skip ? take_mask : 2'b00;
   assign decide_parity_mask = !decide_valid ? 2'b00 : decide_parity ? 2'b10 : 2'b01;
-  assign marker_parity_mask = !marker_insert ? 2'b00 : marker_parity ? 2'b10 : 2'b01;
+  assign marker_parity_mask = marker_insert ? (marker_parity ? 2'b10 : 2'b01)
+                            : end_lookup ? (query_parity ? 2'b10 : 2'b01) : 2'b00;
 
   always_ff @(posedge clk) begin
     if (record_take & head_first) begin
@@ -473,12 +511,13 @@ module p2l_validity #(
 
   // Every accepted response owns an output slot until it is dropped or leaves on rl,
   // so the pipeline behind the response port never stalls. An unexpected tag gives
-  // its slot back a cycle late, from the registered counter pulse.
-  assign credit_next = credit - 4'(response_valid) + 4'(count_unexpected_tag) + 4'(drop_event)
-                     + 4'(emit_credit) - 4'(marker_insert);
+  // its slot back a cycle late, from the registered counter pulse. A stale last record
+  // keeps its slot for the marker that replaces it.
+  assign credit_next = credit - 4'(response_valid) + 4'(count_unexpected_tag)
+                     + 4'(drop_event & !decide_end_stale) + 4'(emit_credit) - 4'(marker_insert);
 
-  // A waiting marker first looks for a cycle with no relocation candidate, which stale
-  // records leave. Only after MARKER_PATIENCE cycles does it hold back a response slot and
+  // A waiting marker, after a segment whose last records had a bad CRC, first looks for a
+  // cycle with no relocation candidate, which stale records leave. Only after MARKER_PATIENCE cycles does it hold back a response slot and
   // force one gap in the accepted responses, because at a map latency of 60 a single gap
   // costs a cycle of every later lookup. None is forced while a gap is on its way.
   logic [4:0] marker_waited;
@@ -516,6 +555,8 @@ module p2l_validity #(
     (outstanding[0] <= 7'(TAGS + 3)) && (outstanding[1] <= 7'(TAGS + 3)));
   a_first_after_decide : assert property (@(posedge clk) disable iff (rst !== 1'b0)
     !(record_take & head_first & decide_valid & (decide_parity == head_parity)));
+  a_end_after_last_take : assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    end_lookup |-> (outstanding[query_parity] != '0) && !marker_insert);
   a_tag_reuse : assert property (@(posedge clk) disable iff (rst !== 1'b0)
     !(lookup_issue & tag_busy[lookup_tag]));
 

@@ -44,14 +44,10 @@ names = [
   "apb_pslverr", "mc_req_data[46]", "mc_req_data[47]", "mc_req_data[48]", "mc_req_data[49]",
   "mc_req_data[50]", "mc_req_data[51]", "mc_req_data[52]", "mc_req_data[53]", "mc_req_data[54]",
   "mc_req_data[55]", "mc_req_data[56]", "mc_req_data[57]", "mc_req_data[58]", "mc_req_data[59]",
-  "mc_req_data[60]", "mc_req_data[61]", "mc_req_data[62]", "mc_req_data[63]", "rl_data[88]",
-  "rl_data[89]", "rl_data[90]", "rl_data[91]", "rl_data[92]", "rl_data[93]", "rl_data[94]",
-  "rl_data[95]", "rl_data[96]", "rl_data[97]", "rl_data[98]", "rl_data[99]", "rl_data[100]",
-  "rl_data[101]", "rl_data[102]", "rl_data[103]", "rl_data[104]", "rl_data[105]", "rl_data[106]",
-  "rl_data[107]", "rl_data[108]", "rl_data[109]", "rl_data[110]", "rl_data[111]", "rl_data[112]",
-  "rl_data[113]", "rl_data[114]", "rl_data[115]", "rl_data[116]", "rl_data[117]", "rl_data[118]",
-  "rl_data[119]", "rl_data[120]", "rl_data[121]", "rl_data[122]", "rl_data[123]", "rl_data[124]",
-  "rl_data[125]", "rl_data[126]"
+  "mc_req_data[60]", "mc_req_data[61]", "mc_req_data[62]", "mc_req_data[63]", "rl_data[89]",
+  "rl_data[90]", "rl_data[91]", "rl_data[92]", "rl_data[93]", "rl_data[94]", "rl_data[95]",
+  "rl_data[120]", "rl_data[121]", "rl_data[122]", "rl_data[123]", "rl_data[124]", "rl_data[125]",
+  "rl_data[126]"
 ]
 reason = "reserved bits of mc_req and rl words are zero, and the APB slice never signals an error"
 
