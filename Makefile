@@ -33,6 +33,7 @@ build/synth/p2l_engine.v: build/synth/inputs.sha
 synth: build/synth/p2l_engine.v
 
 include flow/layout.mk
+include flow/kit.mk
 include model/model.mk
 include tb/bench.mk
 include tests/tests.mk
@@ -46,7 +47,7 @@ CI_CHECKS := lock,design,bench,coverage,mutants
 
 ci:
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) --out build/signoff/ci -j $(THREADS)
-	$(MAKE) place check-floorplan equiv THREADS=$(THREADS)
+	$(MAKE) kit-test place check-floorplan equiv THREADS=$(THREADS)
 	signoff run $(SIGNOFF_CONFIG) --early build/layout/3_place.def --out build/signoff/early -j $(THREADS)
 
 # Whole sign-off of the routed design, then the project's own checks. Outside CI.

@@ -6,10 +6,27 @@ if {[info exists ::env(P2L_CHECK_DEF)]} {
 }
 
 # LIMITS
-# SLVT share from the specification; the banned cells are those of the late kit update,
-# which the frozen design already keeps out
+# SLVT share from the specification. The banned cells are those of the late kit update,
+# as written by flow/kit_update.py.
 set slvt_limit 0.32
-set banned_patterns {XOR2xp5_* XNOR2xp5_* ICGx1_* DFF*_ASAP7_75t_SL SDF*_ASAP7_75t_SL DLL*_ASAP7_75t_SL}
+set banned_file $root_dir/build/kit/banned_cells.txt
+if {[info exists ::env(P2L_BANNED_CELLS)]} {
+  set banned_file [file normalize $::env(P2L_BANNED_CELLS)]
+}
+if {![file exists $banned_file]} {
+  puts "FAIL no banned cell list $banned_file"
+  exit 1
+}
+set stream [open $banned_file]
+set banned_cells [read $stream]
+close $stream
+if {[llength $banned_cells] == 0} {
+  puts "FAIL the banned cell list $banned_file is empty"
+  exit 1
+}
+foreach name $banned_cells {
+  set is_banned($name) 1
+}
 
 set db [odb::dbDatabase_create]
 foreach lef [list $tech_lef {*}$cell_lefs {*}$macro_lefs] {
@@ -35,10 +52,8 @@ foreach inst [$block getInsts] {
   if {[string match *_ASAP7_75t_SL $name]} {
     incr slvt
   }
-  foreach pattern $banned_patterns {
-    if {[string match $pattern $name]} {
-      lappend banned "[$inst getName] ($name)"
-    }
+  if {[info exists is_banned($name)]} {
+    lappend banned "[$inst getName] ($name)"
   }
 }
 
@@ -51,10 +66,10 @@ if {$share > $slvt_limit} {
   puts [format "ok   SLVT cells %d of %d (%.1f%%), limit %.0f%%" $slvt $cells [expr {100 * $share}] [expr {100 * $slvt_limit}]]
 }
 if {[llength $banned]} {
-  puts "FAIL [llength $banned] cells of the banned kinds, such as [lrange $banned 0 4]"
+  puts "FAIL [llength $banned] instances of the [llength $banned_cells] banned cells in $banned_file, such as [lrange $banned 0 4]"
   incr failures
 } else {
-  puts "ok   no XOR2xp5, XNOR2xp5, ICGx1 or SLVT sequential cell"
+  puts "ok   0 instances of the [llength $banned_cells] banned cells in $banned_file"
 }
 
 if {$failures} {

@@ -110,7 +110,7 @@ final-picture: $(LAYOUT_DIR)/final.png
 
 # CELL CHECK
 # SLVT share and the late kit update's banned cells, on the routed design
-check-cells: $(LAYOUT_DIR)/final.def
+check-cells: $(LAYOUT_DIR)/final.def build/kit/banned_cells.txt
 	$(OPENROAD) -no_init -exit flow/check_cells.tcl > $(LAYOUT_LOGS)/check_cells.log 2>&1 || \
 	  { grep -E "^(FAIL|check)" $(LAYOUT_LOGS)/check_cells.log; exit 1; }
 	@grep -E "^(ok|check)" $(LAYOUT_LOGS)/check_cells.log
