@@ -34,6 +34,7 @@ synth: build/synth/p2l_engine.v
 
 include flow/layout.mk
 include flow/kit.mk
+include flow/eco.mk
 include model/model.mk
 include tb/bench.mk
 include tests/tests.mk

@@ -1,0 +1,48 @@
+# ECO of the frozen routed design for the late kit update, included after flow/layout.mk
+
+ECO_DIR ?= build/eco
+ECO_KIT ?= build/kit
+ECO_FROZEN ?= $(LAYOUT_DIR)/final.odb
+ECO_REPORTS := $(ECO_DIR)/reports
+ECO_LOGS := $(ECO_DIR)/logs
+
+ECO_KIT_FILES := $(ECO_KIT)/banned_cells.txt $(ECO_KIT)/setRC.tcl $(ECO_KIT)/rcx_patterns.rules
+ECO_SCRIPTS := flow/settings.tcl flow/eco.tcl constraints/p2l_engine_func.sdc \
+  constraints/p2l_engine_shift.sdc tools/hooks/route.tcl tools/hooks/eco.tcl
+ECO_ENV := P2L_ECO_FROZEN=$(ECO_FROZEN) P2L_KIT_DIR=$(ECO_KIT) P2L_ECO_DIR=$(ECO_DIR)
+
+# Runs flow/eco.tcl with the variables $(1) and shows the end of its log when it fails
+define eco_session
+@mkdir -p $(ECO_LOGS)
+$(ECO_ENV) $(1) $(call layout,flow/eco.tcl,$(ECO_LOGS)/$(2).log) || { tail -n 30 $(ECO_LOGS)/$(2).log; exit 1; }
+endef
+
+# TIMING OF THE FROZEN DESIGN
+# One session for each mode, since the two modes' constraints cannot share one
+$(ECO_REPORTS)/before_%_summary.rpt: $(ECO_FROZEN) $(ECO_KIT_FILES) $(ECO_SCRIPTS)
+	$(call eco_session,P2L_ECO_STEP=report P2L_ECO_STAGE=before P2L_ECO_MODE=$*,before_$*)
+
+# ECO
+$(ECO_DIR)/eco.odb: $(ECO_FROZEN) $(ECO_KIT_FILES) $(ECO_SCRIPTS)
+	$(call eco_session,P2L_ECO_STEP=eco,eco)
+	@cat $(ECO_DIR)/changed_summary.txt
+
+$(ECO_DIR)/eco.def $(ECO_DIR)/eco.v $(ECO_DIR)/eco.spef $(ECO_DIR)/changed_instances.csv: $(ECO_DIR)/eco.odb
+
+$(ECO_DIR)/eco.gds: $(ECO_DIR)/eco.def flow/gds.py
+	@mkdir -p $(ECO_LOGS)
+	$(PYTHON_EXE) flow/gds.py p2l_engine $< $@ > $(ECO_LOGS)/gds.log 2>&1 || { tail -n 20 $(ECO_LOGS)/gds.log; exit 1; }
+
+# TIMING OF THE ECO
+$(ECO_REPORTS)/after_%_summary.rpt: $(ECO_DIR)/eco.odb $(ECO_KIT_FILES) $(ECO_SCRIPTS)
+	$(call eco_session,P2L_ECO_STEP=report P2L_ECO_STAGE=after P2L_ECO_MODE=$*,after_$*)
+
+ECO_SUMMARIES := $(foreach stage,before after,$(foreach mode,func shift,$(ECO_REPORTS)/$(stage)_$(mode)_summary.rpt))
+
+$(ECO_REPORTS)/summary.rpt: $(ECO_SUMMARIES)
+	cat $^ > $@
+	@cat $@
+
+eco: $(ECO_DIR)/eco.gds $(ECO_REPORTS)/summary.rpt
+
+.PHONY: eco
