@@ -48,14 +48,21 @@ CI_CHECKS := lock,design,bench,coverage,mutants
 
 ci:
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) --out build/signoff/ci -j $(THREADS)
+	signoff validate signoff/p2l_engine_eco.toml
 	$(MAKE) kit-test place check-floorplan equiv THREADS=$(THREADS)
 	signoff run $(SIGNOFF_CONFIG) --early build/layout/3_place.def --out build/signoff/early -j $(THREADS)
 
-# Whole sign-off of the routed design, then the project's own checks. Outside CI.
+# Whole sign-off of the frozen design and of its ECO, each followed by the project's own
+# checks. SIGNOFF_FLAGS passes --record or --release. Outside CI.
+SIGNOFF_FLAGS ?=
 OWN_CHECKS := check-floorplan check-cells x-check
+ECO_CHECKS := check-floorplan-eco check-cells-eco
 
-signoff: build/layout/final.gds
-	signoff run $(SIGNOFF_CONFIG) -j 4 --out build/signoff/p2l_engine; status=$$?; \
+signoff: build/layout/final.gds build/eco/eco.gds build/eco/reports/summary.rpt
+	signoff run $(SIGNOFF_CONFIG) -j 4 --out build/signoff/p2l_engine $(SIGNOFF_FLAGS); status=$$?; \
 	$(MAKE) $(OWN_CHECKS) THREADS=$(THREADS) || status=1; \
 	$(MAKE) scan-shift SCAN_NETLIST=build/layout/final.v || status=1; \
+	signoff run signoff/p2l_engine_eco.toml -j 4 --out build/signoff/p2l_engine_eco $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) $(ECO_CHECKS) THREADS=$(THREADS) || status=1; \
+	$(MAKE) scan-shift SCAN_NETLIST=build/eco/eco.v || status=1; \
 	exit $$status

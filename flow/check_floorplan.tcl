@@ -388,6 +388,52 @@ if {!$bad} {
   pass "no signal pin or special wire above M7"
 }
 
+# FROZEN DESIGN
+# An ECO keeps the frozen outline, macro placement and pins, shape by shape
+proc layout_facts {block} {
+  set facts [list die [box_um $block [$block getDieArea]] core [core_box $block]]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend facts "macro [$inst getName]" [list {*}[box_um $block [$inst getBBox]] [$inst getOrient]]
+    }
+  }
+  foreach bterm [$block getBTerms] {
+    set shapes {}
+    foreach pin [$bterm getBPins] {
+      foreach box [$pin getBoxes] {
+        lappend shapes [list [[$box getTechLayer] getName] {*}[box_um $block $box]]
+      }
+    }
+    lappend facts "pin [$bterm getName]" [lsort $shapes]
+  }
+  return $facts
+}
+if {[info exists ::env(P2L_FROZEN_DEF)]} {
+  set frozen_def [file normalize $::env(P2L_FROZEN_DEF)]
+  set frozen [layout_facts [load_def $frozen_def]]
+  set now [layout_facts $block]
+  set differences {}
+  dict for {key value} $frozen {
+    if {![dict exists $now $key]} {
+      lappend differences "$key is missing"
+    } elseif {[dict get $now $key] ne $value} {
+      lappend differences "$key was $value, now [dict get $now $key]"
+    }
+  }
+  dict for {key value} $now {
+    if {![dict exists $frozen $key]} {
+      lappend differences "$key is new"
+    }
+  }
+  set counts [format "outline, %d macros and %d ports" \
+    [llength [lsearch -all [dict keys $frozen] "macro *"]] [llength [lsearch -all [dict keys $frozen] "pin *"]]]
+  if {[llength $differences]} {
+    fail "[llength $differences] differences from [file tail $frozen_def] in $counts, such as [lrange $differences 0 2]"
+  } else {
+    pass "$counts as in [file tail $frozen_def]"
+  }
+}
+
 if {$failures} {
   puts "check_floorplan: $failures failures"
   exit 1

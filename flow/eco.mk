@@ -46,3 +46,20 @@ $(ECO_REPORTS)/summary.rpt: $(ECO_SUMMARIES)
 eco: $(ECO_DIR)/eco.gds $(ECO_REPORTS)/summary.rpt
 
 .PHONY: eco
+
+# OWN CHECKS OF THE ECO
+# The floorplan check compares outline, macros and pins with the frozen design, and the
+# cell check holds the ECO to the update's banned cells
+check-floorplan-eco: $(ECO_DIR)/eco.def $(LAYOUT_DIR)/final.def
+	P2L_CHECK_DEF=$(ECO_DIR)/eco.def P2L_FROZEN_DEF=$(LAYOUT_DIR)/final.def \
+	  $(OPENROAD) -no_init -exit flow/check_floorplan.tcl > $(ECO_LOGS)/check_floorplan.log 2>&1 || \
+	  { grep -E "^(FAIL|check)" $(ECO_LOGS)/check_floorplan.log; exit 1; }
+	@grep -E "^(ok|check)" $(ECO_LOGS)/check_floorplan.log
+
+check-cells-eco: $(ECO_DIR)/eco.def $(ECO_KIT)/banned_cells.txt
+	P2L_CHECK_DEF=$(ECO_DIR)/eco.def P2L_BANNED_CELLS=$(ECO_KIT)/banned_cells.txt \
+	  $(OPENROAD) -no_init -exit flow/check_cells.tcl > $(ECO_LOGS)/check_cells.log 2>&1 || \
+	  { grep -E "^(FAIL|check)" $(ECO_LOGS)/check_cells.log; exit 1; }
+	@grep -E "^(ok|check)" $(ECO_LOGS)/check_cells.log
+
+.PHONY: check-floorplan-eco check-cells-eco
