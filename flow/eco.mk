@@ -63,3 +63,19 @@ check-cells-eco: $(ECO_DIR)/eco.def $(ECO_KIT)/banned_cells.txt
 	@grep -E "^(ok|check)" $(ECO_LOGS)/check_cells.log
 
 .PHONY: check-floorplan-eco check-cells-eco
+
+# HAND-OFF VIEWS OF THE ECO
+# Database, DEF, GDS, netlist, SPEF at the updated extraction rules, and the changed instances
+ECO_VIEW_DIR := $(VIEW_DIR)/eco
+ECO_VIEW_FILES := eco.odb eco.def eco.gds eco.v eco.spef changed_instances.csv changed_summary.txt
+
+$(ECO_VIEW_DIR)/changed_summary.txt: $(ECO_DIR)/eco.gds $(ECO_DIR)/eco.odb
+	@mkdir -p $(ECO_VIEW_DIR)
+	for file in $(ECO_VIEW_FILES); do \
+	  cp $(ECO_DIR)/$$file $(ECO_VIEW_DIR)/$$(echo $$file | sed 's/^eco/p2l_engine_eco/') || exit 1; \
+	done
+
+eco-views: $(ECO_VIEW_DIR)/changed_summary.txt
+views: eco-views
+
+.PHONY: eco-views
