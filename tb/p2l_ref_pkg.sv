@@ -94,6 +94,19 @@ package p2l_ref_pkg;
     return entry;
   endfunction
 
+  // The last entry of a segment carries the end flag and the segment's counts, itself counted as relocated
+  function automatic logic [127:0] make_end_entry(input logic [39:0] lba, input logic [15:0] sequence_number,
+                                                  input logic [31:0] ppa, input int relocated, input int stale,
+                                                  input int crc_bad);
+    logic [127:0] entry;
+    entry = make_entry(lba, sequence_number, ppa);
+    entry[88] = 1'b1;
+    entry[103:96] = 8'(relocated);
+    entry[111:104] = 8'(stale);
+    entry[119:112] = 8'(crc_bad);
+    return entry;
+  endfunction
+
   function automatic logic [127:0] make_marker(input logic [24:0] segment_number, input int relocated,
                                                input int stale, input int crc_bad);
     logic [127:0] marker;

@@ -12,6 +12,12 @@ module p2l_tb;
   localparam logic [31:0] ID_VALUE = 32'h50324C01;
   localparam int MAX_REPORTED = 30;
 
+  // LAST RECORDS OF A SHAPED VICTIM
+  localparam int TAIL_ANY = 0;
+  localparam int TAIL_LIVE = 1;
+  localparam int TAIL_STALE = 2;                // page check fails
+  localparam int TAIL_BAD = 3;                  // bad CRC
+
   // COUNTER INDEX
   localparam int C_APPENDED = 0;
   localparam int C_DRAINED = 1;
@@ -313,6 +319,7 @@ module p2l_tb;
   bit victim_emitted [VICTIM_RING][SEGMENT_SLOTS];
   logic [32:0] victim_response [VICTIM_RING][SEGMENT_SLOTS];
   int victim_relocated [VICTIM_RING];
+  int victim_first_request [VICTIM_RING];
   int victims_built;
   int victims_retired;
   logic [24:0] synthetic_segment;
@@ -327,7 +334,13 @@ module p2l_tb;
   int vic_item;                             // -2 idle, -1 bad beat, else victim identity
   int vic_beat;
   int lookups[$];                           // identity * 128 + slot, in expected request order
-  int marker_cycles[$];
+  int victim_starts[$];                     // fb_vic header handshakes
+  int end_cycles[$];                        // segment ends, entry or marker
+  int end_relocated[$];
+  int end_entries;
+  int standalone_markers;
+  int ends_passing;                         // ends ahead of an older segment still in flight
+  int lookups_overlapping;                  // first lookups issued before an older segment ended
 
   typedef struct packed {
     int due;
@@ -646,6 +659,7 @@ module p2l_tb;
     victim_segment[index] = number;
     victim_count[index] = count;
     victim_relocated[index] = 0;
+    victim_first_request[index] = NEVER;
     victim_queued[index] = 1;
     victim_active[index] = 0;
     for (int slot = 0; slot < SEGMENT_SLOTS; slot++) begin
@@ -735,6 +749,48 @@ module p2l_tb;
     return id;
   endfunction
 
+  // Slots in the order the validity check takes them
+  function automatic void sorted_slots(input int index, output int order [SEGMENT_SLOTS]);
+    int position;
+    for (int slot = 0; slot < victim_count[index]; slot++) begin
+      position = slot;
+      while (position > 0 && sort_key(victim_word[index][order[position - 1]], order[position - 1]) >
+                             sort_key(victim_word[index][slot], slot)) begin
+        order[position] = order[position - 1];
+        position--;
+      end
+      order[position] = slot;
+    end
+  endfunction
+
+  // A synthetic victim whose last tail_length records in sort order are made live, stale or bad. Only the CRC byte
+  // is spoiled, so the order holds.
+  function automatic int shaped_victim(input int count, input int live_percent, input int bad_percent, input int tail,
+                                       input int tail_length);
+    int id;
+    int index;
+    int slot;
+    int order [SEGMENT_SLOTS];
+    logic [63:0] record;
+    logic [31:0] ppa;
+    id = synthetic_victim(count, 0, live_percent, bad_percent);
+    index = id % VICTIM_RING;
+    sorted_slots(index, order);
+    for (int rank = count - 1; rank >= 0 && rank >= count - tail_length; rank--) begin
+      slot = order[rank];
+      record = victim_word[index][slot];
+      ppa = make_ppa(victim_segment[index], slot);
+      if (tail == TAIL_BAD) begin
+        victim_word[index][slot] = make_record(record[39:0], record[55:40]) ^ {8'hff, 56'h0};
+        continue;
+      end
+      victim_word[index][slot] = make_record(record[39:0], record[55:40]);
+      map_ppa[record[39:0]] = tail == TAIL_LIVE ? ppa : ppa ^ 32'h1;
+      map_sequence[record[39:0]] = record[55:40];
+    end
+    return id;
+  endfunction
+
   function automatic int stored_victim(input int segment, input int bad_percent);
     int id;
     int index;
@@ -764,6 +820,7 @@ module p2l_tb;
     int position;
     logic [46:0] key;
     index = id % VICTIM_RING;
+    victim_starts.push_back(cycle);
     victim_queued[index] = 0;
     victim_active[index] = 1;
     good = 0;
@@ -871,6 +928,14 @@ module p2l_tb;
     tag_busy[tag] = 1;
     tag_code[tag] = code;
     requests_seen++;
+    if (victim_first_request[index] == NEVER) begin
+      victim_first_request[index] = cycle;
+      for (int other = 0; other < VICTIM_RING; other++)
+        if (victim_active[other] && victim_identity[other] < victim_identity[index]) begin
+          lookups_overlapping++;
+          break;
+        end
+    end
     item.due = cycle + map_latency + (map_latency_spread > 0 ? random_range(0, map_latency_spread) : 0);
     item.tag = tag;
     item.code = code;
@@ -904,26 +969,111 @@ module p2l_tb;
     tag_freed[tag] = cycle;
   endtask
 
+  // The record decided last among the looked-up ones of a segment, or -1 when none was looked up
+  function automatic int last_decided_slot(input int index);
+    int best;
+    best = -1;
+    for (int slot = 0; slot < victim_count[index]; slot++) begin
+      if (victim_decision[index][slot] == DECIDE_CRC || victim_answered[index][slot] == NEVER) continue;
+      if (best < 0 || victim_answered[index][slot] > victim_answered[index][best]) best = slot;
+    end
+    return best;
+  endfunction
+
+  // The record with the largest sort key is the one the validity check takes last
+  function automatic int last_taken_slot(input int index);
+    int best;
+    best = 0;
+    for (int slot = 1; slot < victim_count[index]; slot++)
+      if (sort_key(victim_word[index][slot], slot) > sort_key(victim_word[index][best], best)) best = slot;
+    return best;
+  endfunction
+
+  // Segment end, from an end entry (end_slot >= 0, already counted as sent) or a marker (end_slot < 0)
+  task automatic end_segment(input int index, input int end_slot, output int relocated, output int stale,
+                             output int crc_bad);
+    int misses;
+    int pending;
+    int last;
+    string kind;
+    logic [24:0] number;
+    number = victim_segment[index];
+    kind = end_slot >= 0 ? "end entry" : "marker";
+    relocated = 0;
+    misses = 0;
+    stale = 0;
+    crc_bad = 0;
+    pending = 0;
+    for (int slot = 0; slot < victim_count[index]; slot++) begin
+      case (victim_decision[index][slot])
+        DECIDE_CRC: crc_bad++;
+        DECIDE_MISS: misses++;
+        DECIDE_HAZARD: begin
+          stale++;
+          expected_count[C_HAZARD_HITS]++;
+        end
+        DECIDE_RELOCATE: begin
+          relocated++;
+          if (!victim_emitted[index][slot])
+            fail($sformatf("rl %s for segment %h before the entry of slot %0d", kind, number, slot));
+        end
+        DECIDE_EITHER: begin
+          if (victim_emitted[index][slot]) relocated++;
+          else begin
+            stale++;
+            expected_count[C_HAZARD_HITS]++;
+          end
+        end
+        default: pending++;
+      endcase
+    end
+    stale += misses;
+    if (pending > 0) fail($sformatf("rl %s for segment %h with %0d records still undecided", kind, number, pending));
+    if (victim_relocated[index] != relocated)
+      fail($sformatf("segment %h: %0d entries on rl against %0d relocated", number, victim_relocated[index], relocated));
+
+    // The end goes with the last decided record, unless no lookup was left when the last record was taken
+    last = last_decided_slot(index);
+    if (end_slot >= 0 && pending == 0 && end_slot != last)
+      fail($sformatf("segment %h ends on the entry of slot %0d, but slot %0d was decided last (%0d against %0d)",
+                     number, end_slot, last, victim_answered[index][end_slot], victim_answered[index][last]));
+    if (end_slot < 0 && last >= 0 && victim_emitted[index][last] && record_good(victim_word[index][last_taken_slot(index)]))
+      fail($sformatf("segment %h ends on a marker, but its last decided record (slot %0d) was live", number, last));
+
+    end_cycles.push_back(cycle);
+    end_relocated.push_back(relocated);
+    if (end_slot >= 0) end_entries++;
+    else standalone_markers++;
+    for (int other = 0; other < VICTIM_RING; other++)
+      if (victim_active[other] && victim_identity[other] < victim_identity[index]) begin
+        ends_passing++;
+        break;
+      end
+    victim_active[index] = 0;
+    victims_retired++;
+  endtask
+
   task automatic receive_relocation();
     int index;
     int slot;
     int relocated;
-    int misses;
     int stale;
     int crc_bad;
-    int pending;
+    bit last;
     logic [24:0] number;
     logic [31:0] ppa;
     logic [63:0] record;
     logic [127:0] expected;
     if (rl_data[127] === 1'b0) begin
-      if (rl_data[126:88] !== '0) fail($sformatf("rl entry reserved bits set: %h", rl_data));
+      last = rl_data[88];
+      if (rl_data[126:120] !== '0 || rl_data[95:89] !== '0 || (!last && rl_data[119:96] !== '0))
+        fail($sformatf("rl entry reserved bits set: %h", rl_data));
       ppa = rl_data[87:56];
       number = ppa[31:7];
       slot = int'(ppa[6:0]);
       index = find_victim(number);
       if (index < 0) begin
-        fail($sformatf("rl entry %h names segment %h, which has no decided records", rl_data, number));
+        fail($sformatf("rl entry %h names segment %h, which is not in flight or has ended", rl_data, number));
         return;
       end
       if (slot >= victim_count[index]) begin
@@ -932,7 +1082,7 @@ module p2l_tb;
       end
       record = victim_word[index][slot];
       expected = make_entry(record[39:0], record[55:40], ppa);
-      if (rl_data !== expected) fail($sformatf("rl entry %h, expected %h", rl_data, expected));
+      if (rl_data[87:0] !== expected[87:0]) fail($sformatf("rl entry %h, expected %h", rl_data, expected));
       if (victim_emitted[index][slot]) fail($sformatf("rl entry for segment %h slot %0d sent twice", number, slot));
       else if (victim_decision[index][slot] == DECIDE_NONE)
         fail($sformatf("rl entry for segment %h slot %0d before its lookup response", number, slot));
@@ -952,53 +1102,27 @@ module p2l_tb;
         copy_queue.push_back('{lba: record[39:0], sequence_number: 16'h0, old_ppa: 32'h0, host: 1'b1});
       if (copies_enabled)
         copy_queue.push_back('{lba: record[39:0], sequence_number: record[55:40], old_ppa: ppa, host: 1'b0});
+      if (last) begin
+        end_segment(index, slot, relocated, stale, crc_bad);
+        expected = make_end_entry(record[39:0], record[55:40], ppa, relocated, stale, crc_bad);
+        if (rl_data[119:88] !== expected[119:88])
+          fail($sformatf("rl end entry %h, expected %h (relocated %0d, stale %0d, crc %0d)", rl_data, expected,
+                         relocated, stale, crc_bad));
+      end
       return;
     end
     if (rl_data[126:56] !== '0 || rl_data[31:25] !== '0) fail($sformatf("rl marker reserved bits set: %h", rl_data));
     number = rl_data[24:0];
     index = find_victim(number);
     if (index < 0) begin
-      fail($sformatf("rl marker %h for segment %h, which is not in flight", rl_data, number));
+      fail($sformatf("rl marker %h for segment %h, which is not in flight or has ended", rl_data, number));
       return;
     end
-    relocated = 0;
-    misses = 0;
-    stale = 0;
-    crc_bad = 0;
-    pending = 0;
-    for (slot = 0; slot < victim_count[index]; slot++) begin
-      case (victim_decision[index][slot])
-        DECIDE_CRC: crc_bad++;
-        DECIDE_MISS: misses++;
-        DECIDE_HAZARD: begin
-          stale++;
-          expected_count[C_HAZARD_HITS]++;
-        end
-        DECIDE_RELOCATE: begin
-          relocated++;
-          if (!victim_emitted[index][slot])
-            fail($sformatf("rl marker for segment %h before the entry of slot %0d", number, slot));
-        end
-        DECIDE_EITHER: begin
-          if (victim_emitted[index][slot]) relocated++;
-          else begin
-            stale++;
-            expected_count[C_HAZARD_HITS]++;
-          end
-        end
-        default: pending++;
-      endcase
-    end
-    if (pending > 0) fail($sformatf("rl marker for segment %h with %0d records still undecided", number, pending));
-    expected = make_marker(number, relocated, misses + stale, crc_bad);
+    end_segment(index, -1, relocated, stale, crc_bad);
+    expected = make_marker(number, relocated, stale, crc_bad);
     if (rl_data !== expected)
       fail($sformatf("rl marker %h, expected %h (relocated %0d, stale %0d, crc %0d)", rl_data, expected,
-                     relocated, misses + stale, crc_bad));
-    if (victim_relocated[index] != relocated)
-      fail($sformatf("segment %h: %0d entries on rl against %0d relocated", number, victim_relocated[index], relocated));
-    marker_cycles.push_back(cycle);
-    victim_active[index] = 0;
-    victims_retired++;
+                     relocated, stale, crc_bad));
   endtask
 
   // An entry must be on rl by T+5. An rl cycle with ready high and valid low after that is a miss;
@@ -1596,7 +1720,7 @@ module p2l_tb;
     if (lookups.size() > 0) return $sformatf("%0d lookups not requested", lookups.size());
     if (responses.size() > 0 || mc_rsp_valid) return "lookup responses";
     for (int index = 0; index < VICTIM_RING; index++)
-      if (victim_active[index]) return $sformatf("no marker for segment %h", victim_segment[index]);
+      if (victim_active[index]) return $sformatf("segment %h has not ended", victim_segment[index]);
     for (int zone = 0; zone < ZONE_COUNT; zone++)
       if (zone_pending[zone].size() > 0) return $sformatf("zone %0d segment not drained", zone);
     if (!seg_expect_header) return "fb_seg segment in progress";
@@ -1697,10 +1821,6 @@ module p2l_tb;
     wait_cycles(2);
   endtask
 
-  function automatic real percent_off(input real measured, input real target);
-    return 100.0 * (measured - target) / target;
-  endfunction
-
   function automatic int mean_interval(input int stamps[$], input int first, input int intervals, output int total);
     total = stamps[first + intervals] - stamps[first];
     return (total + intervals - 1) / intervals;
@@ -1719,34 +1839,72 @@ module p2l_tb;
   // RUNS
   // ------------------------------------------------------------------
 
+  // The merge tree starts a segment once the head of its last run has been read, and lower leaves go first on the
+  // buffer's read port. The tree's latency is therefore the worst such wait seen so far. It settles within about
+  // 30 segments, then grows by 1 to 4 cycles ever more rarely, so both windows sit behind a warm-up of 1000
+  // segments. The all-live segments follow the mixed ones without a break to keep that warm-up.
   task automatic run_workload();
+    localparam int WARM_UP = 1000;
+    localparam int MIXED = WARM_UP + 24;
+    localparam int LIVE = 32;
+    localparam int LIVE_START = MIXED + 8;         // first all-live end measured
+    localparam int WINDOW = 16;
     int total;
+    int mixed_mean;
+    int live_mean;
     int gc_mean;
     int append_mean;
+    int first;
+    int start;
     map_latency = 60;
     ack_latency = 28;
     rr_zones = 16;
     rr_stagger = 8;
     append_mode = 1;
-    for (int segment = 0; segment < 24; segment++) send_synthetic(128, 0, 80, 0);
-    while (header_cycles.size() < 20 || marker_cycles.size() < 20) begin
+    first = end_cycles.size();
+    start = victim_starts.size();
+
+    // mixed, about 20% stale, then every record live
+    for (int segment = 0; segment < MIXED + LIVE; segment++) send_synthetic(128, 0, segment < MIXED ? 80 : 100, 0);
+    while (end_cycles.size() < first + MIXED + LIVE) begin
       @(posedge core_clk);
-      if (cycle > 30000) begin
-        fail($sformatf("workload stalled: %0d headers, %0d markers", header_cycles.size(), marker_cycles.size()));
+      if (cycle > 140 * (MIXED + LIVE)) begin
+        fail($sformatf("workload stalled after %0d segment ends", end_cycles.size() - first));
         return;
       end
     end
     append_mode = 0;
     $display("lookup path: %0d cycles of responses waiting for ready, %0d of victim beats waiting, %0d without a request",
              response_waits, victim_waits, request_gaps);
-    gc_mean = mean_interval(marker_cycles, 3, 16, total);
-    $display("FIGURE gc_cycles_per_segment %0d", gc_mean);
-    if (total > 128 * 16) fail($sformatf("gc_cycles_per_segment %0d/16 above 128", total));
+
+    // Headers are accepted in segment order, so end minus header is each segment's latency through the block
+    mixed_mean = mean_interval(end_cycles, first + WARM_UP, WINDOW, total);
+    $display("mixed segments: %0d cycles for %0d from end %0d, headers %0d apart, latency %0d then %0d", total, WINDOW,
+             WARM_UP, victim_starts[start + WARM_UP + WINDOW] - victim_starts[start + WARM_UP],
+             end_cycles[first + WARM_UP] - victim_starts[start + WARM_UP],
+             end_cycles[first + WARM_UP + WINDOW] - victim_starts[start + WARM_UP + WINDOW]);
+    $display("FIGURE gc_mixed_cycles_per_segment %0d", mixed_mean);
+    if (total > 128 * WINDOW) fail($sformatf("mixed segments take %0d cycles for %0d, above 128 each", total, WINDOW));
+
+    live_mean = mean_interval(end_cycles, first + LIVE_START, WINDOW, total);
+    $display("all-live segments: %0d cycles for %0d from end %0d, headers %0d apart, latency %0d then %0d", total,
+             WINDOW, LIVE_START, victim_starts[start + LIVE_START + WINDOW] - victim_starts[start + LIVE_START],
+             end_cycles[first + LIVE_START] - victim_starts[start + LIVE_START],
+             end_cycles[first + LIVE_START + WINDOW] - victim_starts[start + LIVE_START + WINDOW]);
+    $display("FIGURE gc_all_live_cycles_per_segment %0d", live_mean);
+    if (total > 128 * WINDOW) fail($sformatf("all-live segments take %0d cycles for %0d, above 128 each", total, WINDOW));
+    for (int segment = MIXED; segment < MIXED + LIVE; segment++)
+      if (end_relocated[first + segment] != 128)
+        fail($sformatf("all-live segment %0d relocated %0d records", segment, end_relocated[first + segment]));
+
     append_mean = mean_interval(header_cycles, 2, 16, total);
     $display("FIGURE append_cycles_per_segment %0d", append_mean);
     if (total > 128 * 16) fail($sformatf("append_cycles_per_segment %0d/16 above 128", total));
     wait_idle(20000);
     check_registers();
+
+    gc_mean = live_mean > mixed_mean ? live_mean : mixed_mean;
+    $display("FIGURE gc_cycles_per_segment %0d", gc_mean);
   endtask
 
   task automatic run_short_segments();
@@ -1771,6 +1929,47 @@ module p2l_tb;
     append_mode = 0;
     wait_idle(20000);
     check_registers();
+    run_interleaved();
+  endtask
+
+  // Back-to-back segments of both parities at the latency bound, so that each segment's lookups start under the
+  // tail of the one before, with every kind of segment end: on a live last entry, a marker in the slot of a stale
+  // last record, and a waiting marker after bad-CRC tails or segments without lookups.
+  task automatic run_interleaved();
+    int lengths [12] = '{128, 3, 128, 1, 128, 4, 128, 2, 128, 7, 128, 5};
+    int live [12] = '{100, 100, 100, 100, 100, 100, 90, 100, 80, 100, 100, 70};
+    int bad [12] = '{0, 0, 0, 0, 0, 100, 0, 0, 10, 0, 0, 30};
+    int tails [12] = '{TAIL_LIVE, TAIL_LIVE, TAIL_STALE, TAIL_LIVE, TAIL_BAD, TAIL_ANY, TAIL_BAD, TAIL_STALE, TAIL_ANY,
+                       TAIL_LIVE, TAIL_LIVE, TAIL_ANY};
+    int tail_lengths [12] = '{1, 1, 1, 1, 1, 0, 80, 1, 0, 3, 1, 0};
+    int ends;
+    int entries;
+    int markers;
+    int passing;
+    int overlapping;
+    map_latency = 60;
+    ack_latency = 28;
+    ends = end_cycles.size();
+    entries = end_entries;
+    markers = standalone_markers;
+    passing = ends_passing;
+    overlapping = lookups_overlapping;
+    for (int round = 0; round < 2; round++) begin
+      foreach (lengths[position]) begin
+        wait_victim_room(1);
+        queue_victim(shaped_victim(lengths[position], live[position], bad[position], tails[position],
+                                   tail_lengths[position]));
+      end
+    end
+    wait_idle(20000);
+    $display("interleaved: %0d segment ends, %0d on an entry, %0d markers, %0d ahead of an older segment, %0d segments looked up under an older one",
+             end_cycles.size() - ends, end_entries - entries, standalone_markers - markers, ends_passing - passing,
+             lookups_overlapping - overlapping);
+    if (end_cycles.size() - ends != 24) fail($sformatf("interleaved: %0d of 24 segments ended", end_cycles.size() - ends));
+    if (end_entries - entries < 8 || standalone_markers - markers < 8 || ends_passing == passing ||
+        lookups_overlapping - overlapping < 8)
+      fail("interleaved: segments did not overlap, or a kind of segment end was never seen");
+    check_registers();
   endtask
 
   task automatic run_sort_orders();
@@ -1782,17 +1981,17 @@ module p2l_tb;
     map_latency = 60;
     ack_latency = 28;
     for (int kind = 0; kind < 3; kind++) begin
-      first = marker_cycles.size();
+      first = end_cycles.size();
       for (int segment = 0; segment < 20; segment++) send_synthetic(128, orders[kind], 75, 0);
-      while (marker_cycles.size() < first + 20) begin
+      while (end_cycles.size() < first + 20) begin
         @(posedge core_clk);
         if (cycle > 60000) begin
           fail("sort run stalled");
           return;
         end
       end
-      // Markers wait for a free output slot, so single intervals jitter; the mean over 16 does not
-      mean = mean_interval(marker_cycles, first + 3, 16, total);
+      // Single intervals jitter, so the check takes 16 together
+      mean = mean_interval(end_cycles, first + 3, 16, total);
       $display("%s segments: %0d cycles a segment", names[kind], mean);
       if (total > 128 * 16) fail($sformatf("%s segments take %0d cycles for 16, above 128 each", names[kind], total));
     end
@@ -2114,18 +2313,18 @@ module p2l_tb;
   // The core's CTRL copy as the ports show it: fb_cmp_ready for APPEND_EN, a one-record victim for GC_EN and a
   // closed segment for DRAIN_EN
   task automatic check_control_effect(input logic [2:0] expected, input string label);
-    int markers;
+    int ends;
     int headers;
     bit drained;
     for (int check = 0; check < 8; check++) begin
       @(posedge core_clk);
       if (fb_cmp_ready !== expected[0]) fail($sformatf("fb_cmp_ready %b with CTRL %h (%s)", fb_cmp_ready, expected, label));
     end
-    markers = marker_cycles.size();
+    ends = end_cycles.size();
     queue_victim(synthetic_victim(1, 0, 100, 100));
     wait_cycles(80);
-    if ((marker_cycles.size() > markers) != expected[2])
-      fail($sformatf("victim segment %s with CTRL %h (%s)", marker_cycles.size() > markers ? "taken" : "held",
+    if ((end_cycles.size() > ends) != expected[2])
+      fail($sformatf("victim segment %s with CTRL %h (%s)", end_cycles.size() > ends ? "taken" : "held",
                      expected, label));
     if (expected[0]) begin
       headers = header_cycles.size();
@@ -2232,18 +2431,20 @@ module p2l_tb;
     check_registers();
   endtask
 
+  // Beyond the bounds each loop sets the rate: a tag serves one lookup every L+3 cycles and a pair of hazard
+  // credits one beat every A+3 cycles. One more cycle in either loop adds 2 or 4 cycles a segment, so the totals
+  // over 8 segments must land within a quarter of that of the derived ones.
   task automatic run_slow_latency();
     int total;
-    int mean;
-    real gc_target;
-    real append_target;
+    int gc_target;
+    int append_target;
     map_latency = 124;
     ack_latency = 60;
     rr_zones = 4;
     rr_stagger = 32;
     append_mode = 1;
     for (int segment = 0; segment < 12; segment++) send_synthetic(128, 0, 80, 0);
-    while (header_cycles.size() < 12 || marker_cycles.size() < 11) begin
+    while (header_cycles.size() < 12 || end_cycles.size() < 11) begin
       @(posedge core_clk);
       if (cycle > 40000) begin
         fail("slow run stalled");
@@ -2251,18 +2452,18 @@ module p2l_tb;
       end
     end
     append_mode = 0;
-    gc_target = 128.0 * real'(map_latency + 3) / 64.0;
-    append_target = 128.0 * real'(ack_latency + 4) / 32.0;
-    mean = mean_interval(marker_cycles, 2, 8, total);
-    $display("L = %0d: %0d cycles a segment, %0.1f derived (%0.1f%%)", map_latency, mean, gc_target,
-             percent_off(real'(total) / 8.0, gc_target));
-    if (percent_off(real'(total) / 8.0, gc_target) > 5.0 || percent_off(real'(total) / 8.0, gc_target) < -5.0)
-      fail("lookup rate does not match 64/(L+3)");
-    mean = mean_interval(header_cycles, 3, 8, total);
-    $display("A = %0d: %0d cycles a segment, %0.1f derived (%0.1f%%)", ack_latency, mean, append_target,
-             percent_off(real'(total) / 8.0, append_target));
-    if (percent_off(real'(total) / 8.0, append_target) > 5.0 || percent_off(real'(total) / 8.0, append_target) < -5.0)
-      fail("append rate does not match 32/(A+4)");
+    gc_target = 8 * 128 * (map_latency + 3) / 64;
+    append_target = 8 * 128 * (ack_latency + 3) / 32;
+    void'(mean_interval(end_cycles, 2, 8, total));
+    $display("L = %0d: %0d cycles for 8 segments, %0d derived from 64/(L+3), %0d with one cycle more", map_latency,
+             total, gc_target, 8 * 128 * (map_latency + 4) / 64);
+    if (total < gc_target - 4 || total > gc_target + 4)
+      fail($sformatf("lookup rate: %0d cycles for 8 segments, %0d derived from 64/(L+3)", total, gc_target));
+    void'(mean_interval(header_cycles, 3, 8, total));
+    $display("A = %0d: %0d cycles for 8 segments, %0d derived from 32/(A+3), %0d with one cycle more", ack_latency,
+             total, append_target, 8 * 128 * (ack_latency + 4) / 32);
+    if (total < append_target - 8 || total > append_target + 8)
+      fail($sformatf("append rate: %0d cycles for 8 segments, %0d derived from 32/(A+3)", total, append_target));
     wait_idle(40000);
     check_registers();
   endtask
@@ -2359,7 +2560,7 @@ module p2l_tb;
     int headers;
     int accepted;
     int requests;
-    int markers;
+    int ends;
     map_latency = 30;
     ack_latency = 16;
     settle_and_clear_errors();
@@ -2451,10 +2652,10 @@ module p2l_tb;
     repeat (20) @(posedge apb_clk);
     while (vic_item != -2) @(posedge core_clk);
     requests = requests_seen;
-    markers = marker_cycles.size();
+    ends = end_cycles.size();
     for (int segment = 0; segment < 2; segment++) send_synthetic(32, 0, 70, 0);
     wait_cycles(400);
-    if (requests_seen != requests || marker_cycles.size() != markers) fail("victim segment taken with GC_EN low");
+    if (requests_seen != requests || end_cycles.size() != ends) fail("victim segment taken with GC_EN low");
     apb_write(12'h004, 32'h6);
     repeat (20) @(posedge apb_clk);
     accepted = expected_count[C_APPENDED];
@@ -2632,6 +2833,10 @@ module p2l_tb;
     seg_beat = 0;
     victims_built = 0;
     victims_retired = 0;
+    end_entries = 0;
+    standalone_markers = 0;
+    ends_passing = 0;
+    lookups_overlapping = 0;
     vic_item = -2;
     vic_beat = 0;
     response_waits = 0;
@@ -2694,8 +2899,11 @@ module p2l_tb;
       "random": run_random();
       default: fail($sformatf("unknown run %s", test_name));
     endcase
-    $display("%0d completions, %0d segments drained, %0d victims, %0d relocated, %0d markers, %0d cycles",
-             completions, expected_count[C_DRAINED], victims_built, expected_count[C_RELOCATED], marker_cycles.size(), cycle);
+    for (int index = 0; index < VICTIM_RING; index++)
+      if (victim_active[index] || victim_queued[index]) fail($sformatf("segment %h never ended on rl", victim_segment[index]));
+    $display("%0d completions, %0d segments drained, %0d victims, %0d relocated, %0d segment ends (%0d on an entry, %0d markers), %0d cycles",
+             completions, expected_count[C_DRAINED], victims_built, expected_count[C_RELOCATED], end_cycles.size(),
+             end_entries, standalone_markers, cycle);
     finish_run();
   end
 
