@@ -7,6 +7,9 @@ were given only the requirements and the plan. Each finding below comes with a
 concrete case that fails, worked through the plan step by step. DR-1 to DR-9
 came from the first review and DR-10 to DR-14 from the second, on the plan
 with the first review's fixes in it. DR-15 came from the protocol model.
+RV-1 to RV-4 came from a review of the signed-off design (R7), and RV-5 to
+RV-10 from the review of the RV-1 format change, made from the specification
+and the change alone before the RTL.
 
 The last column names what checks each fix: testbench runs by their ``+test=``
 argument, switches of the Murphi models (``model/protocol.m`` and
@@ -186,4 +189,102 @@ is closed when the fix is in and its checks pass.
        completion in it has been acknowledged.
      - ``protocol.m`` switch ``VICTIM_UNACKED``. No testbench run breaks the
        rule.
+     - closed
+   * - RV-1
+     - A victim segment in which every record is live, at map latency 60.
+       ``rl`` carries 128 entries and then the end-of-segment marker, 129
+       beats, so GC runs at 129 cycles a segment. The ``workload`` run had
+       about 20% stale records and measured 128.
+     - high
+     - In the design. The end rides on the entry of the segment's last decided
+       record (bit 88 and the counts in the reserved bits), or a marker takes
+       the slot of a stale last record, so a segment needs no beat beyond its
+       records. The 5-cycle bound from response to entry is kept.
+     - ``workload`` (an all-live phase of 16 whole segments at L = 60 beside
+       the mixed phase; the GC figure is the worse of the two), ``dr1_short``
+       (segments interleaved at L = 60), ``validity.m``
+     - closed
+   * - RV-2
+     - The hold margin at FF was cut from 10 to 5 ps to stay under a
+       100,000 placed-cell ceiling. The locked ``cells`` is the planned size
+       (80,000), and sign-off holds the synthesized netlist to 1.5 times it in
+       logic cells. Placed cells have no ceiling.
+     - medium
+     - The margin was settled from the capacitance increase instead. On the
+       routed R8 database the updated extraction rules moved setup at SS by
+       -2.0 ps and hold at FF by +1.2 ps (worst endpoints), so 5 ps stays and
+       the ECO's repair is small. Specification, README and runs corrected.
+     - R8 estimate (``runs/r08_closure.rst``), R9 ECO
+     - closed
+   * - RV-3
+     - The floorplan script recomputed die and core from the measured cell area
+       on every run, so an RTL fix moved outline, pins and macros, which the
+       ECO must keep.
+     - high
+     - In the flow. The outline is frozen at R7's die, 260.442 x 162.540 um
+       (core 4,743 sites by 586 rows), derived once in the specification. The
+       floorplan check compares it and still reports utilization.
+     - ``check-floorplan``, ``check-floorplan-eco``, sign-off goal
+       ``die_area_um2``
+     - closed
+   * - RV-4
+     - ``dr9_slow`` compared the append rate with 32/(A + 4) within 5%. The
+       loop is A + 3 (252 cycles a segment at A = 60), A + 4 gives 256, so
+       one more cycle in either credit loop passed.
+     - medium
+     - In the testbench. Each loop is checked against 64/(L + 3) and
+       32/(A + 3) tightly enough that one extra cycle fails, and was seen to
+       fail on a copy of the RTL with one more cycle in each loop.
+     - ``dr9_slow``
+     - closed
+   * - RV-5
+     - A bad-CRC tail leaves a segment's marker waiting, and another segment's
+       stale last record is a map miss in the compare stage. Both ends claim
+       one output slot. If the waiting marker wins, the other segment never
+       ends and the next segment of its parity waits forever.
+     - high
+     - In the design. A waiting marker never takes the slot of a segment's last
+       record.
+     - ``validity.m`` switch ``WAITING_MARKER_TAKES_END_SLOT``, ``errors``
+     - closed
+   * - RV-6
+     - Under ``rl`` back-pressure with the queue full, a stale last record's
+       credit comes back at its decision, but its marker takes a queue place.
+       A live response accepted next has no place.
+     - medium
+     - In the design. The stale last record's place passes to its marker and
+       is freed when the marker leaves.
+     - ``validity.m`` switch ``STALE_END_RETURNS_CREDIT``, ``backpressure``
+     - closed
+   * - RV-7
+     - The waiting marker was described as for segments whose last records had
+       a bad CRC. With a tail of 3 bad records at L = 60 the end still rides on
+       the last lookup, and a design built on the prose sends two ends.
+     - medium
+     - In the specification. An end-pending bit for each parity, and a marker
+       waits only when the last record is taken with no lookup of its parity
+       undecided.
+     - ``errors``, ``validity.m``
+     - closed
+   * - RV-8
+     - The first record of a segment waited for its predecessor's marker to be
+       queued. A segment of 128 live records sends no marker.
+     - medium
+     - In the specification and the design. It waits for the segment end,
+       marker or end entry.
+     - ``workload`` all-live phase
+     - closed
+   * - RV-9
+     - Bit 88 was described as set on a segment's last entry, which a segment
+       that ends with a marker has too.
+     - low
+     - Wording. Bit 88 is set only on the entry that ends its segment.
+     - ``doc/interface.rst``
+     - closed
+   * - RV-10
+     - Stale wording: a CRC error counted in its segment's marker, and the
+       segment number of both kinds of end placed in the old PPA.
+     - low
+     - Wording corrected.
+     - ``doc/interface.rst``
      - closed

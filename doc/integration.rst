@@ -79,18 +79,21 @@ Relocation
 * A relocation copy keeps its original's LBA and sequence, so an
   acknowledgment cannot tell the two completions apart. Either retires the
   lowest matching hazard entry, which is correct for both.
-* The relocation engine takes ``rl`` in order. A marker waits behind an entry
-  that cannot be copied yet.
-* Markers and entries of different segments can leave out of order. Entries of
-  the next segment may come before a marker, and a short segment's marker
+* Every victim segment ends exactly once on ``rl``: with an entry whose bit 88
+  is set, which is also a relocation entry to copy, or with a standalone
+  marker. The end carries the segment's counts.
+* The relocation engine takes ``rl`` in order. A segment end waits behind an
+  entry that cannot be copied yet.
+* Ends and entries of different segments can leave out of order. Entries of
+  the next segment may come before a segment's end, and a short segment's end
   before an older segment's. The relocation engine attributes each entry by
   the segment number in its old PPA.
-* A victim segment may be erased only after its end-of-segment marker has been
-  received on ``rl``, and after every conditional update for that segment's
-  entries has been applied or refused.
-* The marker's counts add up to the segment's record count. A victim segment
-  whose marker never comes, for instance after a core reset, must be sent again
-  on ``fb_vic``.
+* A victim segment may be erased only after its end has been received on
+  ``rl``, and after every conditional update for that segment's entries has
+  been applied or refused.
+* The end's counts add up to the segment's record count. A victim segment
+  whose end never comes, for instance after a core reset, must be sent again on
+  ``fb_vic``.
 
 Host writes
 -----------
@@ -114,7 +117,7 @@ recovers in this order:
 #. For every segment that was not fully received on ``fb_seg``, it sends the
    completions again from the segment's first page, before any new completion
    of that zone.
-#. It sends again every victim segment whose marker had not been received.
+#. It sends again every victim segment whose end had not been received.
 
 An APB reset alone needs no action beyond restoring CTRL if it was not at its
 reset value.
@@ -175,15 +178,51 @@ Clocks and resets
 Hand-off views
 ==============
 
-The Makefile builds every view from a clean checkout and the installed tools,
-under ``build/``.
+``make views`` builds every view from a clean checkout and the installed tools,
+under ``build/views/``. The frozen design's views come from its routed
+database, and the ECO's from the database that the late kit update's ECO wrote.
 
-* GDS of the block, with the macros' layouts merged in.
-* LEF abstract of the block, with its outline, pins and blockages up to M9.
-* Liberty timing models of the block for the slow and fast corners.
-* Verilog netlist of the routed block, with and without supply connections.
-* SPEF of the routed block for each corner.
-* SDC for the modes ``func`` and ``shift``.
-* The pin order written by the floorplan.
+.. list-table::
+   :header-rows: 1
+   :widths: 30 44 26
 
-The frozen design and the ECO database each get their own set of these views.
+   * - View
+     - Use
+     - Corner
+   * - ``p2l_engine.gds``
+     - Layout of the block, the macros' and cells' layouts merged in
+     - none
+   * - ``p2l_engine.v``
+     - Routed netlist, for simulation and equivalence at the top
+     - none
+   * - ``p2l_engine_func.sdc``, ``p2l_engine_shift.sdc``
+     - Constraints of the two modes, as signed off
+     - none
+   * - ``p2l_engine.lef``
+     - Abstract with outline, pins and blockages up to M9, for the top's
+       floorplan and routing
+     - none
+   * - ``p2l_engine_ss.lib``, ``_tt.lib``, ``_ff.lib``
+     - Timing models of the block, each written in a session of its own corner
+     - SS, TT, FF
+   * - ``p2l_engine.spef``
+     - Parasitics extracted with the kit's rules, for flat timing at the top
+     - one set (the kit has one)
+   * - ``p2l_engine.pins``
+     - Pin order from the floorplan settings: edge, layer, position and port
+     - none
+   * - ``eco/p2l_engine_eco.odb``, ``.def``, ``.gds``, ``.v``
+     - The ECO's database, layout and netlist for the updated kit
+     - none
+   * - ``eco/p2l_engine_eco.spef``
+     - Parasitics extracted with the updated rules
+     - one set
+   * - ``eco/changed_instances.csv``, ``eco/changed_summary.txt``
+     - Every instance the ECO added, removed, resized or moved, with old and new
+       cell and place, and their counts
+     - none
+
+The SRAM macros have only typical Liberty views. Every timing figure of a path
+into or out of a macro, at SS and FF alike, rests on that view with a 10% derate
+and is an estimate, and so are the block's timing models where their arcs pass
+through a macro.
