@@ -52,17 +52,26 @@ ci:
 	$(MAKE) kit-test place check-floorplan equiv THREADS=$(THREADS)
 	signoff run $(SIGNOFF_CONFIG) --early build/layout/3_place.def --out build/signoff/early -j $(THREADS)
 
-# Whole sign-off of the frozen design and of its ECO, each followed by the project's own
-# checks. SIGNOFF_FLAGS passes --record or --release. Outside CI.
+# Whole sign-off of the frozen design and of its ECO, side by side, each followed by the
+# project's own checks. SIGNOFF_FLAGS passes --record or --release. Outside CI.
 SIGNOFF_FLAGS ?=
 OWN_CHECKS := check-floorplan check-cells x-check
 ECO_CHECKS := check-floorplan-eco check-cells-eco
 
 signoff: build/layout/final.gds build/eco/eco.gds build/eco/reports/summary.rpt
-	signoff run $(SIGNOFF_CONFIG) -j 4 --out build/signoff/p2l_engine $(SIGNOFF_FLAGS); status=$$?; \
-	$(MAKE) $(OWN_CHECKS) THREADS=$(THREADS) || status=1; \
+	@mkdir -p build/signoff
+	signoff run $(SIGNOFF_CONFIG) -j 4 --out build/signoff/p2l_engine $(SIGNOFF_FLAGS) \
+	  > build/signoff/p2l_engine.log 2>&1 & frozen=$$!; \
+	sleep 60; \
+	signoff run signoff/p2l_engine_eco.toml -j 4 --out build/signoff/p2l_engine_eco $(SIGNOFF_FLAGS) \
+	  > build/signoff/p2l_engine_eco.log 2>&1 & eco=$$!; \
+	status=0; \
+	$(MAKE) $(OWN_CHECKS) THREADS=4 || status=1; \
 	$(MAKE) scan-shift SCAN_NETLIST=build/layout/final.v || status=1; \
-	signoff run signoff/p2l_engine_eco.toml -j 4 --out build/signoff/p2l_engine_eco $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) $(ECO_CHECKS) THREADS=$(THREADS) || status=1; \
+	$(MAKE) $(ECO_CHECKS) THREADS=4 || status=1; \
 	$(MAKE) scan-shift SCAN_NETLIST=build/eco/eco.v || status=1; \
+	wait $$frozen || status=1; \
+	grep -E "^(PASS|FAIL|ERROR|OPEN|N/A|SIGNOFF)" build/signoff/p2l_engine.log; \
+	wait $$eco || status=1; \
+	grep -E "^(PASS|FAIL|ERROR|OPEN|N/A|SIGNOFF)" build/signoff/p2l_engine_eco.log; \
 	exit $$status
