@@ -240,8 +240,8 @@ is closed when the fix is in and its checks pass.
    * - RV-5
      - A bad-CRC tail leaves a segment's marker waiting, and another segment's
        stale last record is a map miss in the compare stage. Both ends claim
-       one output slot. If the waiting marker wins, the other segment never
-       ends and the next segment of its parity waits forever.
+       one output slot. If the waiting marker wins, the other segment's end is
+       lost, and in the model an output credit leaks with it.
      - high
      - In the design. A waiting marker never takes the slot of a segment's last
        record.

@@ -20,7 +20,9 @@ PROTOCOL_SWITCHES = \
 VALIDITY_SWITCHES = \
 	NO_PARITY_WAIT:another_segment\|parity_with_no_segment \
 	NO_OUTSTANDING_CHECK:read_in_the_cycle \
-	FREE_TAG_AT_READ:outstanding_tags_are_not_free
+	FREE_TAG_AT_READ:outstanding_tags_are_not_free \
+	WAITING_MARKER_TAKES_END_SLOT:closed_without_its_end \
+	STALE_END_RETURNS_CREDIT:FIFO_overflow\|room_for_every_accepted_response
 
 .PHONY: model model-pass model-counterexamples
 
@@ -31,8 +33,18 @@ $(MODEL_BUILD)/%: model/%.m
 	rumur $(RUMUR_FLAGS) $< --output $@.c
 	$(MODEL_CC) -o $@ $@.c -lpthread
 
-model-pass: $(MODEL_BUILD)/protocol $(MODEL_BUILD)/validity
-	@for m in protocol validity; do \
+# The validity model proves deadlock freedom in a run of its own, with single
+# fb_cmp beats.
+$(MODEL_BUILD)/validity_live: model/validity.m
+	@mkdir -p $(MODEL_BUILD)
+	sed -e 's/^\(  PAIR_BEATS: *\)true;/\1false;/' -e 's/^\(  PROVE_LIVENESS: *\)false;/\1true; /' $< > $@.m
+	@grep -q '^  PROVE_LIVENESS: *true;' $@.m && grep -q '^  PAIR_BEATS: *false;' $@.m \
+	  || { echo "validity_live: switches not found in model/validity.m"; exit 1; }
+	rumur $(RUMUR_FLAGS) $@.m --output $@.c
+	$(MODEL_CC) -o $@ $@.c -lpthread
+
+model-pass: $(MODEL_BUILD)/protocol $(MODEL_BUILD)/validity $(MODEL_BUILD)/validity_live
+	@for m in protocol validity validity_live; do \
 	  echo "model $$m"; \
 	  /usr/bin/time -f "$$m: %e s" $(MODEL_BUILD)/$$m > $(MODEL_BUILD)/$$m.log 2>&1; \
 	  tail -n 4 $(MODEL_BUILD)/$$m.log; \

@@ -4,8 +4,12 @@
 -- Left out: the sorter and merge tree (the merge output is free input), map
 -- contents (a response returns the record's own page or unmapped), map
 -- latency beyond one cycle, unmatched acknowledgments, resets, the APB
--- counters, the 16-bit sequence wrap, and deadlock freedom (the cycle rule
--- can always fire, and a liveness proof does not finish at this size).
+-- counters, the 16-bit sequence wrap, the marker's patience counter and
+-- forced gap (a waiting marker may wait for ever, and the map cache may stop
+-- answering), the turn between two waiting markers (parity 0 goes first) and
+-- the split of the end counts over R+3 and R+4. Page check and decision share
+-- one stage. The output queue is kept as a count, because every check on rl
+-- is made as a word enters the queue, in order.
 -- Records carry LBA 0 with sequence 0 or 1, and completions carry LBA 0 or 1
 -- with sequence 1, which covers a newer entry, an equal entry and another
 -- LBA. The mc_req port is always ready.
@@ -13,12 +17,19 @@
 const
   TAGS: 2;
   ENTRIES: 2;
-  FIFO_DEPTH: 2;                -- output FIFO towards rl
+  FIFO_DEPTH: 2;                -- output queue towards rl, port register included
+
+  -- The liveness proof runs on one thread and takes too long with beats of
+  -- two completions, so it has a run of its own with single beats.
+  PAIR_BEATS: true;             -- fb_cmp beats may carry two completions
+  PROVE_LIVENESS: false;        -- prove that every segment can end
 
   -- rule switches, all false for the intended pipeline
   NO_PARITY_WAIT: false;        -- first record does not wait for its parity's count
   NO_OUTSTANDING_CHECK: false;  -- responses are not checked against the outstanding vector
   FREE_TAG_AT_READ: false;      -- tag returns to the free list when the tracking RAM is read
+  WAITING_MARKER_TAKES_END_SLOT: false; -- waiting marker ignores another segment's last record
+  STALE_END_RETURNS_CREDIT: false;      -- stale last record returns its credit at the decision
 
 type
   lba_t: 0..1;
@@ -52,11 +63,10 @@ type
   end;
 
   parity_state_t: record
-    busy: boolean;              -- segment started, marker not yet queued
+    busy: boolean;              -- segment started, end not yet queued
     segnum: segnum_t;
     outstanding: count_t;
-    total: count_t;
-    last_seen: boolean;
+    end_pending: boolean;       -- last record taken, end not yet queued
     relocated: count_t;
     stale: count_t;
     crc_bad: count_t;
@@ -73,13 +83,17 @@ type
     seq: seq_t;
   end;
 
-  rl_t: record
+  rl_t: record                  -- word in the output slot of one cycle
     marker: boolean;
+    last: boolean;              -- end of segment, on an entry or a marker
     segnum: segnum_t;
+    relocated: count_t;
+    stale: count_t;
+    crc_bad: count_t;
   end;
 
   ghost_segment_t: record       -- what the merge sent, kept by the checker
-    active: boolean;
+    active: boolean;            -- started, end not yet in the output queue
     count: count_t;
     relocated: count_t;
     stale: count_t;
@@ -111,8 +125,8 @@ var
   rsp_ready: boolean;           -- mc_rsp_ready flop
   read_stage: stage_t;          -- response registered, tracking RAM read
   compare_stage: stage_t;       -- context out of the RAM, hazard compare
-  fifo: array [0..FIFO_DEPTH-1] of rl_t;
-  fifo_count: 0..FIFO_DEPTH;
+  queued: 0..FIFO_DEPTH;        -- words in the output queue
+  credit: 0..2*FIFO_DEPTH;      -- output places not yet promised
 
   -- HAZARD TABLE AND APPEND SIDE
   cmp_ready: boolean;           -- fb_cmp_ready flop
@@ -188,11 +202,22 @@ begin
   parity[p].busy := false;
 end;
 
-procedure push_fifo(m: rl_t);
+function drained(): boolean;
 begin
-  assert fifo_count < FIFO_DEPTH "output FIFO overflow";
-  fifo[fifo_count] := m;
-  fifo_count := fifo_count + 1;
+  return !merge_active & !read_stage.valid & !compare_stage.valid & queued = 0
+         & forall q: parity_t do !parity[q].busy end
+         & forall t: tag_t do !outstanding[t] end;
+end;
+
+procedure end_word(q: parity_t; live: boolean; var m: rl_t);
+begin
+  undefine m;
+  m.marker := !live;
+  m.last := true;
+  m.segnum := parity[q].segnum;
+  m.relocated := parity[q].relocated;
+  m.stale := parity[q].stale;
+  m.crc_bad := parity[q].crc_bad;
 end;
 
 
@@ -216,8 +241,8 @@ begin
   rsp_ready := true;
   clear_stage(read_stage);
   clear_stage(compare_stage);
-  undefine fifo;
-  fifo_count := 0;
+  queued := 0;
+  credit := FIFO_DEPTH;
   cmp_ready := true;
   credits := ENTRIES;
   undefine append_1;
@@ -260,11 +285,12 @@ ruleset
 do
 rule "cycle"
   (merge_active -> input <= 3)
-  & (rl_ready -> fifo_count > 0)
+  & (rl_ready -> queued > 0)
   & (response = 0 | response >= 5 |
        (ghost_lookup[(response - 1) / 2].inflight))
   & (response < 5 | (!outstanding[response - 5] & free_tag[response - 5]))
   & (beat = 0 | cmp_ready)
+  & (beat <= 2 | PAIR_BEATS)
   & (ack = 0 | (hazard[ack - 1].valid
                 & (!ack_valid | ack_lba != hazard[ack - 1].lba
                    | pending_acks(hazard[ack - 1].lba) >= 2)))
@@ -277,7 +303,16 @@ var
   p: parity_t;
   page_ok: boolean;
   hit: boolean;
-  m: rl_t;
+  live: boolean;
+  candidate: boolean;
+  end_lookup: boolean;
+  slot_valid: boolean;
+  slot: rl_t;
+  closed: array [parity_t] of boolean;
+  closed_segnum: array [parity_t] of segnum_t;
+  idle: array [parity_t] of boolean;
+  marker_ready: array [parity_t] of boolean;
+  inserted: boolean;
   read_tag_valid: boolean;
   read_tag: tag_t;
   write_tag_valid: boolean;
@@ -301,15 +336,22 @@ begin
     new_ack_lba := hazard[ack - 1].lba;
   end;
 
+  -- segment flops as they stand at the start of the cycle
+  for q: parity_t do
+    idle[q] := !parity[q].busy;
+    marker_ready[q] := parity[q].busy & parity[q].end_pending & parity[q].outstanding = 0;
+    closed[q] := false;
+    undefine closed_segnum[q];
+  end;
+  slot_valid := false;
+  undefine slot;
+  candidate := false;
+  end_lookup := false;
+
   -- RL PORT
-  if rl_ready & fifo_count > 0 then
-    for j: 0..FIFO_DEPTH-2 do
-      if j + 1 < fifo_count then
-        fifo[j] := fifo[j + 1];
-      end;
-    end;
-    fifo_count := fifo_count - 1;
-    undefine fifo[fifo_count];
+  if rl_ready & queued > 0 then
+    queued := queued - 1;
+    credit := credit + 1;
   end;
 
   -- COMPARE STAGE
@@ -334,13 +376,11 @@ begin
                  & compare_stage.ppa.slot = c.slot;
       end;
       hit := hazard_hit(c.lba, c.seq);
+      candidate := page_ok;
+      live := page_ok & !hit;
 
       alias g: ghost_segment[ghost_lookup[t].page.segnum] do
-        if page_ok & !hit then
-          undefine m;
-          m.marker := false;
-          m.segnum := parity[c.parity].segnum;
-          push_fifo(m);
+        if live then
           parity[c.parity].relocated := parity[c.parity].relocated + 1;
           g.relocated := g.relocated + 1;
         else
@@ -349,7 +389,34 @@ begin
         end;
       end;
 
+      -- The last lookup carries the segment end: on its entry when live, or
+      -- as a marker in its slot when stale. The stale one keeps its credit
+      -- for that marker.
+      end_lookup := parity[c.parity].end_pending & parity[c.parity].outstanding = 1;
+      if end_lookup then
+        cover "live last record carries its segment end" live;
+        cover "stale last record gives its slot to a marker" !live;
+        end_word(c.parity, live, slot);
+        slot_valid := true;
+        if !live & STALE_END_RETURNS_CREDIT then
+          credit := credit + 1;
+        end;
+      elsif live then
+        undefine slot;
+        slot.marker := false;
+        slot.last := false;
+        slot.segnum := parity[c.parity].segnum;
+        slot_valid := true;
+      else
+        credit := credit + 1;
+      end;
+
       parity[c.parity].outstanding := parity[c.parity].outstanding - 1;
+      if end_lookup then
+        closed[c.parity] := true;
+        closed_segnum[c.parity] := parity[c.parity].segnum;
+        clear_parity(c.parity);
+      end;
       outstanding[t] := false;
       if !FREE_TAG_AT_READ then
         free_tag[t] := true;
@@ -374,6 +441,8 @@ begin
       if FREE_TAG_AT_READ then
         free_tag[read_stage.tag] := true;
       end;
+    else
+      credit := credit + 1;
     end;
   end;
 
@@ -381,6 +450,7 @@ begin
   clear_stage(next_read);
   if response >= 1 then
     next_read.valid := true;
+    credit := credit - 1;
     if response >= 5 then
       response_tag := response - 5;
       next_read.tag := response_tag;
@@ -395,6 +465,27 @@ begin
         end;
         g.inflight := false;
       end;
+    end;
+  end;
+
+  -- WAITING MARKER
+  -- Only a segment whose last record was taken with no lookup undecided
+  -- waits. Its marker takes a slot with no relocation candidate and no other
+  -- segment's end, and only with a credit to spare, because the compare stage
+  -- cannot stall.
+  inserted := false;
+  for q: parity_t do
+    cover "waiting marker gives way to another segment's end"
+      marker_ready[q] & !candidate & end_lookup & credit >= 1;
+    if !inserted & marker_ready[q] & !candidate
+       & (!end_lookup | WAITING_MARKER_TAKES_END_SLOT) & credit >= 1 then
+      end_word(q, false, slot);
+      slot_valid := true;
+      credit := credit - 1;
+      closed[q] := true;
+      closed_segnum[q] := parity[q].segnum;
+      clear_parity(q);
+      inserted := true;
     end;
   end;
 
@@ -418,9 +509,9 @@ begin
     end;
 
     -- first record of a segment waits for its parity to drain and its
-    -- previous marker to be queued
+    -- previous end to be queued
     if first & !NO_PARITY_WAIT then
-      issued := !parity[p].busy;
+      issued := idle[p];
     else
       issued := true;
     end;
@@ -439,8 +530,7 @@ begin
         parity[p].busy := true;
         parity[p].segnum := merge_segnum;
         parity[p].outstanding := 0;
-        parity[p].total := size;
-        parity[p].last_seen := false;
+        parity[p].end_pending := false;
         parity[p].relocated := 0;
         parity[p].stale := 0;
         parity[p].crc_bad := 0;
@@ -481,7 +571,7 @@ begin
       end;
 
       if merge_index + 1 = merge_count then
-        parity[p].last_seen := true;
+        parity[p].end_pending := true;
         merge_active := false;
         undefine merge_segnum;
         undefine merge_count;
@@ -497,6 +587,7 @@ begin
   if response >= 5 & write_tag_valid then
     if write_tag = response_tag then
       clear_stage(next_read);
+      credit := credit + 1;
     end;
   end;
 
@@ -507,28 +598,33 @@ begin
   read_stage := next_read;
   compare_stage := next_compare;
 
-  -- END-OF-SEGMENT MARKER
-  -- The FIFO slots of responses already accepted are kept free, because the
-  -- compare stage cannot stall.
-  for q: parity_t do
-    if parity[q].busy then
-      if parity[q].last_seen & parity[q].outstanding = 0
-         & fifo_count + in_pipeline() < FIFO_DEPTH then
-        alias g: ghost_segment[parity[q].segnum] do
-          assert parity[q].relocated + parity[q].stale + parity[q].crc_bad = parity[q].total
-            "marker counts do not add up to the record count";
-          assert parity[q].total = g.count & parity[q].relocated = g.relocated
-                 & parity[q].stale = g.stale & parity[q].crc_bad = g.crc_bad
-            "marker counts differ from the segment's own records";
-          undefine g;
-          g.active := false;
-        end;
-        undefine m;
-        m.marker := true;
-        m.segnum := parity[q].segnum;
-        push_fifo(m);
-        clear_parity(q);
+  -- OUTPUT QUEUE
+  -- One word a cycle enters the queue, and rl sees the words in this order.
+  if slot_valid then
+    assert queued < FIFO_DEPTH "output FIFO overflow";
+    queued := queued + 1;
+    alias g: ghost_segment[slot.segnum] do
+      if slot.last then
+        assert g.active "second end for one segment";
+        assert g.relocated + g.stale + g.crc_bad = g.count
+          "segment end before every record of the segment is decided";
+        assert slot.relocated + slot.stale + slot.crc_bad = g.count
+          "end counts do not add up to the record count";
+        assert slot.relocated = g.relocated & slot.stale = g.stale
+               & slot.crc_bad = g.crc_bad
+          "end counts differ from the segment's own records";
+        undefine g;
+        g.active := false;
+      else
+        assert g.active "entry after its segment's end";
       end;
+    end;
+  end;
+
+  for q: parity_t do
+    if closed[q] then
+      assert !ghost_segment[closed_segnum[q]].active
+        "segment closed without its end on rl";
     end;
   end;
 
@@ -602,7 +698,7 @@ begin
 
   -- READY FLOPS
   cmp_ready := credits >= 2;
-  rsp_ready := fifo_count + in_pipeline() + 1 <= FIFO_DEPTH;
+  rsp_ready := credit >= 1;
 end;
 end;
 
@@ -613,7 +709,9 @@ invariant "credits match free hazard entries"
   credits + held_entries() = ENTRIES;
 
 invariant "output FIFO has room for every accepted response"
-  fifo_count + in_pipeline() <= FIFO_DEPTH;
+  queued + in_pipeline() <= FIFO_DEPTH;
 
 invariant "outstanding tags are not free"
   forall t: tag_t do outstanding[t] -> !free_tag[t] end;
+
+liveness "every segment can end" !PROVE_LIVENESS | drained();

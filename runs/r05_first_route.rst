@@ -69,3 +69,8 @@ routed hold slack at FF of +6.0 ps against +6.9 ps and setup at SS of
 0.9 ps of final slack for 2,000 cells and took the block over the locked
 100,000-cell ceiling. The hold margin kept for the late kit update is
 therefore about 6 ps, not the 10 ps planned.
+
+Correction (R8): there is no placed-cell ceiling. The locked ``cells`` is the
+planned size, which sign-off compares with the synthesized netlist. The 5 ps
+margin was settled again in R8 from the estimated effect of the late kit
+update (``r08_closure.rst``).
