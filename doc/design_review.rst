@@ -212,9 +212,9 @@ is closed when the fix is in and its checks pass.
      - medium
      - The margin was settled from the capacitance increase instead. On the
        routed R8 database the updated extraction rules moved setup at SS by
-       -2.0 ps and hold at FF by +1.2 ps (worst endpoints), so 5 ps stays and
+       -2.2 ps and hold at FF by +1.8 ps (worst endpoints), so 5 ps stays and
        the ECO's repair is small. Specification, README and runs corrected.
-     - R8 estimate (``runs/r08_closure.rst``), R9 ECO
+     - ``make eco-estimate`` on R8 (``runs/r08_closure.rst``), R9 ECO
      - closed
    * - RV-3
      - The floorplan script recomputed die and core from the measured cell area

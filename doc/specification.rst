@@ -961,9 +961,10 @@ This is the plan:
   as its start.
 
 We settled the hold margin from what the update moves. Extracted on the routed
-R8 database with the kit's rules and then with the updated ones, the worst
-setup slack at SS fell by 2.0 ps and the worst hold slack at FF rose by 1.2 ps
-(``runs/r08_closure.rst``). Wire capacitance slows data paths more than the
+R8 database with the kit's rules and then with the updated ones
+(``make eco-estimate``), the worst setup slack at SS fell from +54.5 to
++52.3 ps and the worst hold slack at FF rose from +2.8 to +4.6 ps, in both
+modes (``runs/r08_closure.rst``). Wire capacitance slows data paths more than the
 clock tree's short branches, so the update does not eat the hold margin. We
 keep 5 ps, which leaves the ECO a repair of a few cells. The plan's 10 ps cost
 about 2,000 delay cells in R5.

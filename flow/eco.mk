@@ -79,3 +79,23 @@ eco-views: $(ECO_VIEW_DIR)/changed_summary.txt
 views: eco-views
 
 .PHONY: eco-views
+
+# ESTIMATE OF THE UPDATE
+# The frozen database reported as the ECO's before figures are, but with the kit's own
+# capacitance (every scale 1.0), so that the difference between the two is the update alone
+ESTIMATE_DIR := build/eco_estimate
+
+$(ESTIMATE_DIR)/kit/setRC.tcl: flow/kit_update.py flow/settings.tcl
+	python3 flow/kit_update.py --out $(ESTIMATE_DIR)/kit --scale M1-M7=1.0
+
+eco-estimate: $(ESTIMATE_DIR)/kit/setRC.tcl $(ECO_FROZEN) $(ECO_REPORTS)/before_func_summary.rpt \
+  $(ECO_REPORTS)/before_shift_summary.rpt
+	@mkdir -p $(ESTIMATE_DIR)/logs
+	for mode in func shift; do \
+	  P2L_ECO_FROZEN=$(ECO_FROZEN) P2L_KIT_DIR=$(ESTIMATE_DIR)/kit P2L_ECO_DIR=$(ESTIMATE_DIR) P2L_ECO_STEP=report \
+	  P2L_ECO_STAGE=before P2L_ECO_MODE=$$mode $(call layout,flow/eco.tcl,$(ESTIMATE_DIR)/logs/kit_$$mode.log) || exit 1; \
+	done
+	@echo "kit's own capacitance:"; sed 's/^before/kit   /' $(ESTIMATE_DIR)/reports/before_*_summary.rpt
+	@echo "updated capacitance:"; cat $(ECO_REPORTS)/before_*_summary.rpt
+
+.PHONY: eco-estimate
