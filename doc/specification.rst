@@ -969,6 +969,11 @@ clock tree's short branches, so the update does not eat the hold margin. We
 keep 5 ps, which leaves the ECO a repair of a few cells. The plan's 10 ps cost
 about 2,000 delay cells in R5.
 
+The ECO on R8's database (R9) replaced no cell, resized one buffer on the one
+hold path under the margin and routed two nets again. Its sign-off with the
+updated extraction rules passes at +54.3 ps of setup at SS and +3.9 ps of hold
+at FF (``runs/r09_eco.rst``).
+
 RTL freeze
 ==========
 

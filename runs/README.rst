@@ -16,8 +16,12 @@ R4     389e753     placement       +30.9      0          not run    5 est.    n/
 R5     d76df05     routed, GDS     +77.1 so   0          +4.9 so    0         0      23,071     `r05_first_route.rst`
 R6     3a46cd7     routed, GDS     +52.4 so   0          +6.6 so    0         0      n/a        `r05_first_route.rst`
 R7     61e6dfc     sign-off PASS   +51.4 so   0          +4.9 so    0         0      22,749     `r07_signoff.rst`
+R8     24afd44     sign-off PASS   +55.0 so   0          +2.1 so    0         0      22,850     `r08_closure.rst`
+R9     24afd44     ECO, PASS       +54.3 so   0          +3.9 so    0         0      22,850     `r09_eco.rst`
 =====  ==========  ==============  =========  =========  =========  ========  =====  =========  =========================
 
 Area is the standard-cell and macro area (synthesis), or the placed area with
 taps and macros (placement and later). "so" marks a figure from the sign-off
-command with extracted parasitics; the others are the flow's own reports.
+command with extracted parasitics; the others are the flow's own reports. R9
+is the late kit update's ECO on R8's database, timed with the updated
+extraction rules.
