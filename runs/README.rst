@@ -18,10 +18,11 @@ R6     3a46cd7     routed, GDS     +52.4 so   0          +6.6 so    0         0 
 R7     61e6dfc     sign-off PASS   +51.4 so   0          +4.9 so    0         0      22,749     `r07_signoff.rst`
 R8     24afd44     sign-off PASS   +55.0 so   0          +2.1 so    0         0      22,850     `r08_closure.rst`
 R9     24afd44     ECO, PASS       +54.3 so   0          +3.9 so    0         0      22,850     `r09_eco.rst`
+R10    d7455cb     release PASS    +55.0 so   0          +2.1 so    0         0      22,850     `r10_release.rst`
 =====  ==========  ==============  =========  =========  =========  ========  =====  =========  =========================
 
 Area is the standard-cell and macro area (synthesis), or the placed area with
 taps and macros (placement and later). "so" marks a figure from the sign-off
 command with extracted parasitics; the others are the flow's own reports. R9
 is the late kit update's ECO on R8's database, timed with the updated
-extraction rules.
+extraction rules. R10 is the release bars on both, with R8's figures shown.

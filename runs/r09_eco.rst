@@ -31,9 +31,13 @@ the frozen DEF).
 Figure                          Before ECO      After ECO
 ==============================  ==============  ==============
 Setup at SS, func (flow)        +52.3 ps        +52.3 ps
+Setup at FF, func (flow)        +191.1 ps       +191.1 ps
 Hold at FF, func (flow)         +4.6 ps         +5.3 ps
+Hold at SS, func (flow)         +7.1 ps         +8.3 ps
 Setup at SS (sign-off)          n/a             +54.3 ps
+Setup at FF (sign-off)          n/a             +189.8 ps
 Hold at FF (sign-off)           n/a             +3.9 ps
+Hold at SS (sign-off)           n/a             +8.2 ps
 Slew and capacitance misses     0 and 0         0 and 0
 Cells added / removed           0 / 0
 Cells resized / moved           1 / 0
