@@ -9,13 +9,16 @@ came from the first review and DR-10 to DR-14 from the second, on the plan
 with the first review's fixes in it. DR-15 came from the protocol model.
 RV-1 to RV-4 came from a review of the signed-off design (R7), and RV-5 to
 RV-10 from the review of the RV-1 format change, made from the specification
-and the change alone before the RTL.
+and the change alone before the RTL. RV-11 to RV-14 came the same way from the
+review of the merge tree of release 1.1, and RV-15 to RV-18 from a review of
+release 1.0.
 
 The last column names what checks each fix: testbench runs by their ``+test=``
 argument, switches of the Murphi models (``model/protocol.m`` and
 ``model/validity.m``), each of which brings back its counterexample when the
-rule is taken out, and sign-off checks. All twelve testbench runs pass. State
-is closed when the fix is in and its checks pass.
+rule is taken out, the merge tree's own test (``make merge-test``) and
+sign-off checks. All twelve testbench runs pass. State is closed when the fix
+is in and its checks pass.
 
 .. list-table::
    :header-rows: 1
@@ -288,3 +291,50 @@ is closed when the fix is in and its checks pass.
      - Wording corrected.
      - ``doc/interface.rst``
      - closed
+   * - RV-11
+     - A leaf skips a short segment that has no run j, and its pointers then aim
+       at the segment after it, in the buffer that still holds the segment
+       before. ``run_written`` is a count per buffer, so words 120 to 123 of
+       the old segment read as written and leave a second time under the new
+       segment's number.
+     - high
+     - In the specification, as built. The tree keeps the segment each buffer
+       holds (with a phase bit), and a pointer reads only while the buffer
+       holds its own segment and ``run_written`` exceeds the address.
+     - ``dr1_short`` (short segments at L = 60), the sorter's read-during-write
+       assertion, ``make merge-test`` order checks
+     - closed
+   * - RV-12
+     - Reversed keys, where run 15 holds the smallest keys and run 0 the
+       largest. At each segment boundary run 0's reads for the next segment and
+       run 15's reads of words still being written need the one read port in
+       the same cycles, with lowest leaf first run 15 waits 3 cycles, and the
+       claim of 127 cycles for every segment whatever the keys fails.
+     - medium
+     - In the design and the specification. Run reads are served by class
+       (head taken, head waiting, later run) and fewest words first, then the
+       highest leaf. Reversed keys now hold 130 cycles. Keys with all 8
+       smallest in one run, and a change of pattern every segment, still lose
+       cycles at some boundaries. Queues of 3 to 10 places and six orders of
+       service were tried and none holds every segment at 128.
+     - ``make merge-test`` (fails on ``smallest`` and ``mixed``), ``workload``
+       (GC 128), ``runs/r11_merge_tree.rst``
+     - open
+   * - RV-13
+     - A segment of 121 records has a run 15 of one word. A run pointer that
+       reads words 1 to 7 waits for word 121, which is never written, and the
+       buffer is never released.
+     - low
+     - In the specification, as built. The run pointer stops at the run's last
+       word and passes a run of one word without a read.
+     - ``dr1_short`` (short segments)
+     - closed
+   * - RV-14
+     - The size figures of the floorplan (29,091 registers, leaf queues as the
+       main cause) described release 1.0.
+     - low
+     - Size table and outline derived again from the synthesis of release 1.1
+       (R11).
+     - ``runs/r11_merge_tree.rst``
+     - closed
+

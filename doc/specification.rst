@@ -250,29 +250,57 @@ Merge tree (``p2l_merge``)
 --------------------------
 
 The merge tree has 128 / ``SORT_LANES`` ways, 16 at 8 lanes. It sits in the east
-third between the two run buffers.
+third between the two run buffers and reads them in place, so no run is copied
+into flops.
 
-* Each leaf has a queue of ``SORT_LANES`` + 2 words, refilled from its run as
-  soon as the run's words are written, one read a cycle for each buffer, lowest
-  leaf first. A leaf holds a whole run and two more words, so a buffer is read
-  out as soon as its last run is written and the next segment's heads still
-  fit. With leaves of four words a presorted segment took 141 to 150 cycles.
-* Two-way merge nodes in heap order pass the smaller key. Every token carries a
-  last-of-run flag, so a node finishes one segment and starts the next without a
-  bubble.
+* Leaf j serves run j of every segment in turn, in segment order, and skips a
+  segment that has no run j. It holds four words: a head register for word 0
+  of a run and a queue of three places (``QUEUE_DEPTH``) for the words after it.
+* Each leaf has two read pointers. The head pointer reads word 0 of its run in
+  the next segment as soon as the word is written and the head register is
+  free, whatever the leaf's current run is doing. The run pointer reads words 1
+  to the run's last word in order while the queue has a free place, counting
+  the reads in flight, and passes a run of one word without a read.
+* The tree keeps, for each buffer, which segment it holds (loaded at
+  ``run_start``, with a phase bit that tells it from the segment two back). A
+  pointer reads word i of its segment only while the buffer holds that segment
+  and ``run_written`` exceeds i, so a pointer that has skipped a segment waits
+  for its next one to be opened and is never served from the segment before.
+* Each buffer's read port takes one read a cycle. The request, the choice and
+  the address are combinational in one cycle, and the word is in the leaf at the
+  end of the next. A place freed by a word taken in cycle t is read in t+1 and
+  its word can be taken in t+3, so three places keep one word a cycle flowing
+  from one leaf when its reads are not held.
+* The port serves head reads first, lowest leaf first. Run reads follow in
+  three classes: leaves whose current run has started (head taken), then
+  leaves whose run has not started, then reads for a later run than the one the
+  leaf is sending. Within a class the leaf holding the fewest words goes first,
+  and then the highest leaf, because the highest run is written last and its
+  words are read as they arrive.
+* A leaf offers its head register at the start of each run and its queue after
+  that, until the word flagged last of the run is taken.
+* Two-way merge nodes in heap order pass the smaller key into a two-word queue,
+  one level a cycle. Every token carries a last-of-run flag and its segment's
+  last run index. A node that has passed the last token of one side takes only
+  the other side until its last token. No word passes its segment's end, and
+  the next segment's words wait behind it without a bubble, so two segments are
+  in flight, the tail of one in the upper levels and the heads of the next at
+  the leaves.
 * The root emits one run-buffer word a cycle with the segment's parity (buffer
   index), segment number, record count and first and last flags.
-* A buffer is released to the sorter once every word has been read from it,
-  and only while the queue of segment information has two free places.
+* A buffer is released to the sorter once both pointers of every leaf have
+  passed its segment, and only while the four-place queue of segment
+  information has two free places.
 
 Because the buffers have separate read and write ports, the tree reads a run's
-head while the rest of the segment is still being written. Without that the
-tree could start only when a buffer was full, and a segment would take about
-145 cycles.
+head while the rest of the segment is still being written. The timing of a
+segment's start and of the buffer's release is derived under Steady state.
 
-The leaf queues are the largest group of flops in the block. At 8 lanes the 16
-leaves hold 10 words of 70 bits each (a 69-bit token and its fill flag), about
-11,200 flops, which the plan's estimate did not foresee (run R1).
+Release 1.0 copied every run into 10-word leaf queues, about 11,200 of the
+tree's 14,684 flops, and its start-up delay crept up over the first thousand
+segments, because the last run's head waited for the read port behind the
+other leaves. The head registers and their precedence at the port remove that
+wait. The tree now has 7,041 flops (run R11).
 
 Validity check (``p2l_validity``)
 ---------------------------------
@@ -525,25 +553,66 @@ whatever the share of live records.
 Steady state
 ------------
 
-The merge tree sends a segment's first word 10 cycles after the head of its
-last run is read, or 128 cycles after the previous segment's first word,
-whichever is later. That head waits behind lower leaves for its buffer's read
-port, by 7 to 20 cycles depending on the keys. The delay from the sorter's
-start to the tree's first word is therefore the worst such wait seen so far. It
-is 134 cycles at a cold start and rises to within 4 cycles of its final value
-(150 to 154 cycles) in about 30 segments. After that it grows by 1 to 4 cycles
-only when a head waits longer than ever before, more and more rarely (0.16
-cycles per 100 segments from segment 300 to 1,000). Each such step delays the
-stream once and is not a loss of rate. The victim port never stalls and the
-latency stays bounded (at most 374 cycles from victim header to segment end
-over 3,000 segments at seeds 1 to 5).
+Let W be the cycle in which the sorter writes word 0 of a segment, with
+``run_start`` high. At full rate it writes one word a cycle, so word 120, the
+head of run 15, is written in W+120. ``run_written`` shows it to the tree's
+input register in W+121, its head read is chosen in W+121 (no other head read
+is waiting then, and head reads go first), and the leaf has it at the end of
+W+122. The four node levels pass the smallest head in W+123 to W+126, and the
+first word leaves the output queue in W+127. This is the shortest start-up
+delay, and keys in order and keys all equal keep it for every segment.
 
-The ``workload`` run therefore measures GC throughput after a warm-up of 1,000
+The sorter is not held by the release while the tree keeps that pace. In a full
+segment the last read of a buffer is word 7 of some run, made in the cycle after
+word 4 is taken, and word 7 leaves the tree at least 6 cycles after its read.
+The release reaches the sorter's write port 5 cycles after the last read, so a
+buffer is free at W+253 at the latest for the segment that the sorter starts in
+W+256. Once the start-up delay has grown by 3 cycles, the release holds the
+sorter, and a further lost cycle delays the sorter's next segment as well.
+
+The start-up delay does grow where a leaf's queue runs dry. Each buffer has one
+read port, and at a segment boundary two leaves can need it in the same cycles:
+the run written last (run 15), whose words are read as they arrive, and the run
+drained last in the segment before, whose queue only frees as its last words
+leave. A lost cycle is never made up, because the tree sends one word a cycle
+at most. ``make merge-test`` drives the sorter and the tree from reset through
+2,000 full segments a key pattern (run R11, seeds 1 to 3):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Keys
+     - Start-up delay (cycles)
+     - Segments over 128 cycles
+   * - in order, all equal
+     - 127, constant
+     - none
+   * - reversed
+     - 130, constant
+     - none
+   * - random
+     - 127 to 131, up to 2 steps
+     - 0 to 2
+   * - one run holding the 8 smallest keys
+     - 131 to 148, creeping
+     - 16 to 17
+   * - a different pattern in every segment
+     - 130 to 137, creeping
+     - 678 to 720
+
+The rate stays one record a cycle on average (at worst 17 extra cycles over
+2,000 segments, apart from the mixed patterns), but the start-up delay is not
+constant under the last two patterns. This is an open item of release 1.1. We
+tried leaf queues of 3 to 10 places and six orders of service at the read port
+(``runs/r11_merge_tree.rst``), and none held 128 cycles for every segment of
+the last two patterns.
+
+The ``workload`` run measures GC throughput after a warm-up of 1,000
 segments: 16 segments of a mixed stream (about 80% live), and then 16 segments
 in which every record is live, at L = 60 with append traffic running. The
 figure ``gc_cycles_per_segment`` is the worse of the two. A design one cycle
-slower a segment takes about 2,064 cycles for 16 segments (2,062 and 2,065
-measured) and fails.
+slower a segment takes about 2,064 cycles for 16 segments and fails.
 
 Acknowledgments
 ---------------
@@ -792,46 +861,53 @@ Size
    * - Synthesis, ``SORT_LANES`` = 8
      - 79,629, of them 29,091 registers and 11 macros
      - R1
-   * - Placement, with scan, taps and repair
-     - 87,648
-     - R4
-   * - Clock trees, hold repair and routing
-     - 103,111, of them 19,343 buffers
-     - R5
-   * - Synthesis after the ``rl`` change
-     - 80,485
+   * - Synthesis, release 1.0
+     - 80,485, of them 29,347 registers (14,684 in the merge tree)
      - R8
-   * - Routed after the ``rl`` change, hold margin 5 ps
+   * - Routed, release 1.0, hold margin 5 ps
      - 99,705
      - R8
+   * - Synthesis, release 1.1
+     - 68,320, of them 21,704 registers (7,041 in the merge tree)
+     - R11
+   * - Routed, release 1.1
+     - see ``runs/r12_release_1_1.rst``
+     - R12
 
-The plan estimated about 50,000 cells and 14,000 flops. The difference is
-mostly the merge tree's leaf queues (see Merge tree), and the cell counts at 4
-and 16 lanes are in ``runs/r01_synthesis_lanes.rst``. The specification's
-planned size is now 80,000 cells, the size that the first synthesis measured at
-8 lanes (R1). Sign-off holds the synthesized netlist to 1.5 times it in logic
+The plan estimated about 50,000 cells and 14,000 flops. Release 1.0 spent
+about 11,200 flops on copies of the runs in the merge tree's leaf queues
+(see Merge tree), and release 1.1 reads the run buffers in place. The cell
+counts at 4 and 16 lanes are in ``runs/r01_synthesis_lanes.rst``. The
+specification's planned size is now the synthesis of release 1.1, about
+68,300 cells. The locked ``cells`` figure stays at 80,000, the first synthesis
+at 8 lanes, and sign-off holds the synthesized netlist to 1.5 times it in logic
 cells, buffers and ties aside. Placed and routed cells are not bounded by it.
 
 Outline
 -------
 
-The outline was sized once, at the RTL freeze, from the measured area of the
-synthesized netlist of R7, and is fixed since then (``core_width`` and
-``core_height`` in ``flow/settings.tcl``). A netlist change therefore moves
-neither pins nor macros, which the ECO must keep.
+The outline is derived once for each release, from the measured area of its
+synthesized netlist, and then fixed (``core_width`` and ``core_height`` in
+``flow/settings.tcl``). A netlist change within a release, and the late kit
+update's ECO, therefore move neither pins nor macros.
 
 * At 52% starting utilization the core takes the area of the standard cells,
   of the scan flops that replace the plain flops and of the 11 macros, divided
-  by 0.52. In R7 this was about 40,520 um2.
+  by 0.52. The floorplan stage measures them on the netlist of R11 as 9,943.2,
+  1,582.2 and 6,413.8 um2, so the core is C = 34,498.5 um2.
 * The die adds a margin of 2.16 um (8 rows) on every side and is 1.6:1, width
   to height. With core area C, margin m and aspect a the core height h solves
-  a h^2 + 2m(a - 1) h - C = 0, which gives 158.220 um (586 rows of 0.27 um) and
-  a core width of 256.122 um (4,743 sites of 0.054 um).
+  a h^2 + 2m(a - 1) h - C = 0, which gives 146.03 um, rounded down to 540 rows
+  of 0.27 um (145.800 um). The core width is C / h rounded up to the site of
+  0.054 um, 4,382 sites (236.628 um).
 
-The die is therefore 260.442 x 162.540 um, 42,332.2 um2 (1.602:1), and the
-locked goal is at most 42,400 um2. The floorplan check compares the outline
-with these figures and measures utilization against the 52% start. After the
-``rl`` change it measured 52.7% (R8).
+The die of release 1.1 is therefore 240.948 x 149.970 um, 36,134.9 um2
+(1.607:1), and the locked goal is at most 42,400 um2. Release 1.0 had
+260.442 x 162.540 um (42,332.2 um2) from R7's netlist. The floorplan check
+compares the outline with these figures and measures utilization against the
+52% start. The floorplan, pins, macros and power grid follow from the same
+scripts and edges as in release 1.0, since every position is computed from the
+core's corners.
 
 Placement
 ---------
@@ -984,3 +1060,6 @@ failing test, and its run record names it.
 * b783fac changes the ``rl`` word so that a segment's end rides on its last
   entry (review finding RV-1, ``runs/r08_closure.rst``). It was reviewed from
   this specification and the change alone before the RTL was written.
+* Release 1.1 changes the merge tree so that it reads the run buffers in place
+  (``runs/r11_merge_tree.rst``). The change was reviewed from this
+  specification and the change alone before its RTL (RV-11 to RV-14).
