@@ -3,7 +3,7 @@ module p2l_merge
   import p2l_pkg::*;
 #(
   parameter int SORT_LANES = 8,
-  parameter int LEAF_DEPTH = SORT_LANES + 2
+  parameter int QUEUE_DEPTH = 3
 ) (
   input  logic                     clk,
   input  logic                     rst,
@@ -29,10 +29,7 @@ module p2l_merge
   localparam int WAYS = SEGMENT_RECORDS / SORT_LANES;
   localparam int WAY_BITS = $clog2(WAYS);
   localparam int LANE_BITS = $clog2(SORT_LANES);
-  localparam int RESERVE_BITS = $clog2(LEAF_DEPTH + 1);
-
-  // A leaf holds a whole run and two more words, so a buffer is read out right after its last run is written
-  // and the next segment's heads still fit. With only four words a presorted segment takes about 141 cycles.
+  localparam int RESERVE_BITS = $clog2(QUEUE_DEPTH + 1);
   localparam int NODE_DEPTH = 2;
   localparam int INFO_DEPTH = 4;
   localparam int TOKEN_BITS = 65 + WAY_BITS;
@@ -76,13 +73,15 @@ module p2l_merge
   logic [1:0][WAY_BITS-1:0]        last_run;
   logic [1:0][LANE_BITS-1:0]       last_word;
   logic [1:0]                      next_tag;
-  logic [1:0][WAYS-1:0]            leaf_done;
-  logic [1:0][WAYS-1:0]            leaf_done_set;
+  logic [1:0][WAYS-1:0]            head_done;
+  logic [1:0][WAYS-1:0]            head_done_set;
+  logic [1:0][WAYS-1:0]            run_done;
+  logic [1:0][WAYS-1:0]            run_done_set;
   logic [1:0]                      release_now;
   logic                            info_spare;
 
   for (genvar b = 0; b < 2; b++) begin : g_buffer
-    assign release_now[b] = loaded[b] && (&leaf_done[b]) && info_spare;
+    assign release_now[b] = loaded[b] && (&head_done[b]) && (&run_done[b]) && info_spare;
   end
 
   always_ff @(posedge clk) begin
@@ -92,7 +91,8 @@ module p2l_merge
       last_run <= '0;
       last_word <= '0;
       next_tag <= '0;
-      leaf_done <= '0;
+      head_done <= '0;
+      run_done <= '0;
       run_release <= '0;
     end else begin
       for (int b = 0; b < 2; b++) begin
@@ -106,9 +106,11 @@ module p2l_merge
           loaded[b] <= 1'b0;
         end
         if (release_now[b]) begin
-          leaf_done[b] <= '0;
+          head_done[b] <= '0;
+          run_done[b] <= '0;
         end else begin
-          leaf_done[b] <= leaf_done[b] | leaf_done_set[b];
+          head_done[b] <= head_done[b] | head_done_set[b];
+          run_done[b] <= run_done[b] | run_done_set[b];
         end
       end
       if (|start_q) begin
@@ -117,174 +119,298 @@ module p2l_merge
     end
   end
 
-  // LEAF READ CONTROL
-  logic [WAYS-1:0][1:0]            leaf_tag;
-  logic [WAYS-1:0][LANE_BITS-1:0]  leaf_offset;
-  logic [WAYS-1:0][RESERVE_BITS-1:0] leaf_reserved;
-  logic [WAYS-1:0]                 leaf_pop;
-  logic [WAYS-1:0]                 leaf_here;
-  logic [WAYS-1:0]                 leaf_active;
-  logic [WAYS-1:0]                 leaf_at_last;
-  logic [WAYS-1:0][6:0]            leaf_address;
-  logic [WAYS-1:0]                 request_one;
-  logic [WAYS-1:0]                 request_two;
-  logic [WAYS-1:0]                 request_port;
-  logic [WAYS-1:0]                 granted_q;
-  logic [WAYS-1:0]                 eligible;
-  logic [1:0][WAYS-1:0]            grant;
-  logic [WAYS-1:0]                 granted;
+  // LEAF READ POINTERS
+  // The head pointer reads word 0 of each run into the head register, the run pointer reads the
+  // rest into the queue. Both follow the segments in order and skip a segment that has no such run.
+  logic [WAYS-1:0]                 head_request;
+  logic [WAYS-1:0]                 head_port;
+  logic [WAYS-1:0]                 head_single;
+  logic [WAYS-1:0]                 run_request;
+  logic [WAYS-1:0]                 run_port;
+  logic [WAYS-1:0]                 run_at_last;
+  logic [WAYS-1:0]                 run_ahead;
+  logic [WAYS-1:0][RESERVE_BITS-1:0] run_reserved;
+  logic [WAYS-1:0]                 leaf_at_head;
+  logic [WAYS-1:0][LANE_BITS-1:0]  run_offset;
+  logic [1:0][WAYS-1:0]            head_grant;
+  logic [1:0][WAYS-1:0]            run_grant;
+  logic [WAYS-1:0]                 head_taken;
+  logic [WAYS-1:0]                 queue_taken;
+  logic [WAYS-1:0]                 last_taken;
 
-  for (genvar j = 0; j < WAYS; j++) begin : g_leaf
-    logic                  buffer;
-    logic [LANE_BITS-1:0]  final_offset;
+  for (genvar j = 0; j < WAYS; j++) begin : g_pointer
+    logic [1:0]            head_tag;
+    logic                  head_busy;
+    logic                  head_here;
+    logic                  head_active;
+    logic                  head_granted;
+    logic [1:0]            run_tag;
+    logic                  run_here;
+    logic                  run_active;
+    logic                  run_granted;
+    logic                  run_empty;
+    logic [LANE_BITS-1:0]  head_final;
+    logic [LANE_BITS-1:0]  run_final;
+    logic [RESERVE_BITS-1:0] reserved;
+    logic [RESERVE_BITS-1:0] ends_queued;
 
-    assign buffer = leaf_tag[j][0];
-    assign leaf_here[j] = loaded[buffer] && (loaded_phase[buffer] == leaf_tag[j][1]);
     if (j == 0) begin : g_first
-      assign leaf_active[j] = 1'b1;
+      assign head_active = 1'b1;
+      assign run_active = 1'b1;
     end else begin : g_next
-      assign leaf_active[j] = last_run[buffer] >= WAY_BITS'(j);
+      assign head_active = last_run[head_tag[0]] >= WAY_BITS'(j);
+      assign run_active = last_run[run_tag[0]] >= WAY_BITS'(j);
     end
-    assign final_offset = (WAY_BITS'(j) == last_run[buffer]) ? last_word[buffer] : LANE_BITS'(SORT_LANES - 1);
-    assign leaf_at_last[j] = leaf_offset[j] == final_offset;
-    assign leaf_address[j] = {WAY_BITS'(j), leaf_offset[j]};
-    assign granted[j] = grant[0][j] || grant[1][j];
 
-    // Requests are registered, so a leaf granted last cycle may go again only if it had room for two words
-    assign eligible[j] = request_one[j] && (!granted_q[j] || request_two[j]);
+    assign head_here = loaded[head_tag[0]] && (loaded_phase[head_tag[0]] == head_tag[1]);
+    assign head_final = (WAY_BITS'(j) == last_run[head_tag[0]]) ? last_word[head_tag[0]] : LANE_BITS'(SORT_LANES - 1);
+    assign head_single[j] = head_final == '0;
+    assign head_port[j] = head_tag[0];
+    assign head_granted = head_grant[0][j] || head_grant[1][j];
+    assign head_request[j] = head_here && head_active && !head_busy
+                          && (written_q[head_tag[0]] > {1'b0, WAY_BITS'(j), LANE_BITS'(0)});
+
+    assign run_here = loaded[run_tag[0]] && (loaded_phase[run_tag[0]] == run_tag[1]);
+    assign run_final = (WAY_BITS'(j) == last_run[run_tag[0]]) ? last_word[run_tag[0]] : LANE_BITS'(SORT_LANES - 1);
+    assign run_empty = !run_active || (run_final == '0);
+    assign run_at_last[j] = run_offset[j] == run_final;
+    assign run_port[j] = run_tag[0];
+    assign run_granted = run_grant[0][j] || run_grant[1][j];
+    assign run_request[j] = run_here && !run_empty && (reserved < RESERVE_BITS'(QUEUE_DEPTH))
+                            && (written_q[run_tag[0]] > {1'b0, WAY_BITS'(j), run_offset[j]});
 
     always_ff @(posedge clk) begin
       if (rst) begin
-        leaf_tag[j] <= '0;
-        leaf_offset[j] <= '0;
-        leaf_reserved[j] <= '0;
-        request_one[j] <= 1'b0;
-        request_two[j] <= 1'b0;
-        request_port[j] <= 1'b0;
+        head_tag <= '0;
+        head_busy <= 1'b0;
+        run_tag <= '0;
+        run_offset[j] <= LANE_BITS'(1);
+        reserved <= '0;
+        ends_queued <= '0;
       end else begin
-        leaf_reserved[j] <= leaf_reserved[j] + RESERVE_BITS'(granted[j]) - RESERVE_BITS'(leaf_pop[j]);
-        if (granted[j]) begin
-          if (leaf_at_last[j]) begin
-            leaf_offset[j] <= '0;
-            leaf_tag[j] <= leaf_tag[j] + 2'd1;
-          end else begin
-            leaf_offset[j] <= leaf_offset[j] + LANE_BITS'(1);
-          end
-        end else if (leaf_here[j] && !leaf_active[j]) begin
-          leaf_tag[j] <= leaf_tag[j] + 2'd1;
+        if (head_granted || (head_here && !head_active)) begin
+          head_tag <= head_tag + 2'd1;
         end
-        request_one[j] <= leaf_here[j] && leaf_active[j] && (written_q[buffer] > {1'b0, leaf_address[j]})
-                          && (leaf_reserved[j] < RESERVE_BITS'(LEAF_DEPTH));
-        request_two[j] <= leaf_here[j] && leaf_active[j] && !leaf_at_last[j]
-                          && (written_q[buffer] > ({1'b0, leaf_address[j]} + 8'd1))
-                          && (leaf_reserved[j] < RESERVE_BITS'(LEAF_DEPTH - 1));
-        request_port[j] <= buffer;
+        if (head_granted) begin
+          head_busy <= 1'b1;
+        end else if (head_taken[j]) begin
+          head_busy <= 1'b0;
+        end
+        if (run_granted && run_at_last[j]) begin
+          run_offset[j] <= LANE_BITS'(1);
+          run_tag <= run_tag + 2'd1;
+        end else if (run_granted) begin
+          run_offset[j] <= run_offset[j] + LANE_BITS'(1);
+        end else if (run_here && run_empty) begin
+          run_tag <= run_tag + 2'd1;
+        end
+        reserved <= reserved + RESERVE_BITS'(run_granted) - RESERVE_BITS'(queue_taken[j]);
+        ends_queued <= ends_queued + RESERVE_BITS'(run_granted && run_at_last[j])
+                       - RESERVE_BITS'(queue_taken[j] && last_taken[j]);
       end
     end
 
-    for (genvar b = 0; b < 2; b++) begin : g_done
-      assign leaf_done_set[b][j] = (buffer == 1'(b)) && leaf_here[j]
-                                   && ((granted[j] && leaf_at_last[j]) || !leaf_active[j]);
-    end
-  end
+    // Words in the queue that end a run: any read now is for a later run than the one being sent
+    assign run_ahead[j] = ends_queued != '0;
+    assign run_reserved[j] = reserved;
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      granted_q <= '0;
-    end else begin
-      granted_q <= granted;
+    for (genvar b = 0; b < 2; b++) begin : g_done
+      assign head_done_set[b][j] = (head_tag[0] == 1'(b)) && head_here && (head_granted || !head_active);
+      assign run_done_set[b][j] = (run_tag[0] == 1'(b)) && run_here && ((run_granted && run_at_last[j]) || run_empty);
     end
   end
 
   // READ PORTS
-  // Fixed priority, lowest leaf first. A leaf asks only while it has room, so the tree bounds the demand.
-  logic [1:0][WAY_BITS-1:0]        issue_leaf;
-  logic [1:0]                      issue_last;
-  logic [1:0][WAY_BITS-1:0]        issue_runs;
+  // Head reads go first, so that the last run's head is never held behind other leaves. The
+  // address is decided in the cycle of the request, which keeps the refill loop at three cycles.
   logic [1:0]                      data_valid;
+  logic [1:0]                      data_head;
   logic [1:0][WAY_BITS-1:0]        data_leaf;
   logic [1:0]                      data_last;
   logic [1:0][WAY_BITS-1:0]        data_runs;
 
   for (genvar b = 0; b < 2; b++) begin : g_port
-    logic [WAYS-1:0]       candidate;
+    logic [WAYS-1:0]       head_candidate;
+    logic [WAYS-1:0]       run_candidate;
+    logic                  any_head;
     logic [6:0]            address;
     logic [WAY_BITS-1:0]   index;
     logic                  last;
 
-    assign candidate = eligible & (b == 1 ? request_port : ~request_port);
-    assign grant[b] = candidate & (~candidate + WAYS'(1));
+    assign head_candidate = head_request & (b == 1 ? head_port : ~head_port);
+    assign run_candidate = run_request & (b == 1 ? run_port : ~run_port);
+    assign any_head = |head_candidate;
+    assign head_grant[b] = head_candidate & (~head_candidate + WAYS'(1));
+
+    // Run reads by class. A leaf whose head has been taken goes before one still waiting to start,
+    // and a read for a later run than the one the leaf is sending goes last. Within a class the leaf
+    // holding the fewest words goes first, then the highest leaf, whose run is written last.
+    logic [WAYS-1:0] demand_candidate;
+    logic [WAYS-1:0] waiting_candidate;
+    logic [WAYS-1:0] class_candidate;
+    logic [WAYS-1:0] reversed_candidate;
+    logic [WAYS-1:0] reversed_grant;
+
+    assign demand_candidate = run_candidate & ~run_ahead & ~leaf_at_head;
+    assign waiting_candidate = run_candidate & ~run_ahead & leaf_at_head;
+
+    always_comb begin
+      class_candidate = run_candidate;
+      for (int level = QUEUE_DEPTH - 1; level >= 0; level--) begin
+        logic [WAYS-1:0] at_level;
+        for (int j = 0; j < WAYS; j++) begin
+          at_level[j] = waiting_candidate[j] && (run_reserved[j] == RESERVE_BITS'(level));
+        end
+        if (|at_level) begin
+          class_candidate = at_level;
+        end
+      end
+      for (int level = QUEUE_DEPTH - 1; level >= 0; level--) begin
+        logic [WAYS-1:0] at_level;
+        for (int j = 0; j < WAYS; j++) begin
+          at_level[j] = demand_candidate[j] && (run_reserved[j] == RESERVE_BITS'(level));
+        end
+        if (|at_level) begin
+          class_candidate = at_level;
+        end
+      end
+    end
+
+    assign reversed_candidate = {<<{class_candidate}};
+    assign reversed_grant = reversed_candidate & (~reversed_candidate + WAYS'(1));
+    assign run_grant[b] = any_head ? '0 : {<<{reversed_grant}};
 
     always_comb begin
       address = '0;
       index = '0;
       last = 1'b0;
       for (int j = 0; j < WAYS; j++) begin
-        if (grant[b][j]) begin
-          address = address | leaf_address[j];
+        if (head_grant[b][j]) begin
+          address = address | {WAY_BITS'(j), LANE_BITS'(0)};
           index = index | WAY_BITS'(j);
-          last = last | leaf_at_last[j];
+          last = last | head_single[j];
+        end
+        if (run_grant[b][j]) begin
+          address = address | {WAY_BITS'(j), run_offset[j]};
+          index = index | WAY_BITS'(j);
+          last = last | run_at_last[j];
         end
       end
     end
 
+    assign run_read_enable[b] = any_head || (|run_candidate);
+    assign run_read_address[b] = address;
+
     always_ff @(posedge clk) begin
       if (rst) begin
-        run_read_enable[b] <= 1'b0;
         data_valid[b] <= 1'b0;
       end else begin
-        run_read_enable[b] <= |candidate;
         data_valid[b] <= run_read_enable[b];
       end
     end
 
     always_ff @(posedge clk) begin
-      run_read_address[b] <= address;
-      issue_leaf[b] <= index;
-      issue_last[b] <= last;
-      issue_runs[b] <= last_run[b];
-      data_leaf[b] <= issue_leaf[b];
-      data_last[b] <= issue_last[b];
-      data_runs[b] <= issue_runs[b];
+      data_head[b] <= any_head;
+      data_leaf[b] <= index;
+      data_last[b] <= last;
+      data_runs[b] <= last_run[b];
     end
   end
 
-  // TREE
+  // LEAVES
   // Heap order: node 1 is the root, node n feeds from 2n and 2n+1, and leaf j sits at WAYS + j
   logic [2*WAYS-1:2]               queue_valid;
   logic [TOKEN_BITS-1:0]           queue_token [2*WAYS-1:2];
   logic [2*WAYS-1:2]               queue_pop;
-  logic [WAYS-1:1]                 node_valid;
+  logic [WAYS-1:1]                 node_push;
   logic [TOKEN_BITS-1:0]           node_token [WAYS-1:1];
   logic [WAYS-1:1]                 node_room;
   logic                            out_room;
 
-  for (genvar j = 0; j < WAYS; j++) begin : g_leaf_queue
-    logic                    push;
-    logic [TOKEN_BITS-1:0]   token;
-    logic                    room;
+  for (genvar j = 0; j < WAYS; j++) begin : g_leaf
+    logic                    head_push;
+    logic                    queue_push;
+    logic                    head_from_one;
+    logic                    queue_from_one;
+    logic [TOKEN_BITS-1:0]   head_data;
+    logic [TOKEN_BITS-1:0]   queue_data;
+    logic                    head_full;
+    logic [TOKEN_BITS-1:0]   head_token;
+    logic                    head_gated_clk;
+    logic                    fifo_valid;
+    logic [TOKEN_BITS-1:0]   fifo_token;
+    logic                    fifo_room;
+    logic                    at_head;
 
-    assign push = (data_valid[0] && (data_leaf[0] == WAY_BITS'(j))) || (data_valid[1] && (data_leaf[1] == WAY_BITS'(j)));
-    assign token = (data_valid[1] && (data_leaf[1] == WAY_BITS'(j))) ? {data_runs[1], data_last[1], run_read_data[1]}
-                                                                      : {data_runs[0], data_last[0], run_read_data[0]};
-    assign leaf_pop[j] = queue_pop[WAYS+j];
+    assign head_from_one = data_valid[1] && data_head[1] && (data_leaf[1] == WAY_BITS'(j));
+    assign queue_from_one = data_valid[1] && !data_head[1] && (data_leaf[1] == WAY_BITS'(j));
+    assign head_push = head_from_one || (data_valid[0] && data_head[0] && (data_leaf[0] == WAY_BITS'(j)));
+    assign queue_push = queue_from_one || (data_valid[0] && !data_head[0] && (data_leaf[0] == WAY_BITS'(j)));
+    assign head_data = head_from_one ? {data_runs[1], data_last[1], run_read_data[1]}
+                                     : {data_runs[0], data_last[0], run_read_data[0]};
+    assign queue_data = queue_from_one ? {data_runs[1], data_last[1], run_read_data[1]}
+                                       : {data_runs[0], data_last[0], run_read_data[0]};
 
+    // HEAD REGISTER
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        head_full <= 1'b0;
+      end else if (head_push) begin
+        head_full <= 1'b1;
+      end else if (head_taken[j]) begin
+        head_full <= 1'b0;
+      end
+    end
+
+    p2l_clock_gate u_head_gate (
+      .clk         (clk),
+      .enable      (head_push),
+      .test_enable (scan_en),
+      .gated_clk   (head_gated_clk)
+    );
+
+    always_ff @(posedge head_gated_clk) begin
+      head_token <= head_data;
+    end
+
+    // QUEUE
     p2l_merge_fifo #(
       .WIDTH (TOKEN_BITS),
-      .DEPTH (LEAF_DEPTH)
+      .DEPTH (QUEUE_DEPTH)
     ) u_queue (
       .clk        (clk),
       .rst        (rst),
       .scan_en    (scan_en),
-      .push       (push),
-      .push_data  (token),
-      .pop        (queue_pop[WAYS+j]),
-      .head_valid (queue_valid[WAYS+j]),
-      .head_data  (queue_token[WAYS+j]),
-      .room       (room)
+      .push       (queue_push),
+      .push_data  (queue_data),
+      .pop        (queue_taken[j]),
+      .head_valid (fifo_valid),
+      .head_data  (fifo_token),
+      .room       (fifo_room)
     );
+
+    // The head register is offered at the start of each run, the queue until the run's last word
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        at_head <= 1'b1;
+      end else if (queue_pop[WAYS+j]) begin
+        at_head <= queue_token[WAYS+j][64];
+      end
+    end
+
+    assign queue_valid[WAYS+j] = at_head ? head_full : fifo_valid;
+    assign leaf_at_head[j] = at_head;
+
+    assign queue_token[WAYS+j] = at_head ? head_token : fifo_token;
+    assign head_taken[j] = queue_pop[WAYS+j] && at_head;
+    assign last_taken[j] = queue_token[WAYS+j][64];
+    assign queue_taken[j] = queue_pop[WAYS+j] && !at_head;
+
+    a_head_free : assert property (@(posedge clk) disable iff (rst !== 1'b0) head_push |-> !head_full);
+    a_queue_room : assert property (@(posedge clk) disable iff (rst !== 1'b0) queue_push |-> fifo_room || queue_taken[j]);
   end
 
+  // TREE
   for (genvar c = 2; c < WAYS; c++) begin : g_node_queue
     logic room;
 
@@ -297,7 +423,7 @@ module p2l_merge
       .clk        (clk),
       .rst        (rst),
       .scan_en    (scan_en),
-      .push       (node_valid[c] && room),
+      .push       (node_push[c]),
       .push_data  (node_token[c]),
       .pop        (queue_pop[c]),
       .head_valid (queue_valid[c]),
@@ -315,7 +441,6 @@ module p2l_merge
     ) u_node (
       .clk       (clk),
       .rst       (rst),
-      .scan_en   (scan_en),
       .a_valid   (queue_valid[2*n]),
       .a_token   (queue_token[2*n]),
       .a_pop     (queue_pop[2*n]),
@@ -323,7 +448,7 @@ module p2l_merge
       .b_token   (queue_token[2*n+1]),
       .b_pop     (queue_pop[2*n+1]),
       .out_room  (node_room[n]),
-      .out_valid (node_valid[n]),
+      .out_push  (node_push[n]),
       .out_token (node_token[n])
     );
   end
@@ -374,7 +499,7 @@ module p2l_merge
   logic                    output_valid;
   logic [OUT_BITS-1:0]     output_data;
 
-  assign out_push = node_valid[1] && out_room;
+  assign out_push = node_push[1];
   assign info_pop = out_push && node_token[1][64];
 
   always_ff @(posedge clk) begin
@@ -414,6 +539,7 @@ module p2l_merge
   assert property (@(posedge clk) disable iff (rst !== 1'b0) start_q[0] |-> !next_tag[0]);
   assert property (@(posedge clk) disable iff (rst !== 1'b0) info_push |-> !info_filled[INFO_DEPTH-1]);
   assert property (@(posedge clk) disable iff (rst !== 1'b0) out_push |-> info_valid);
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) !(data_valid[0] && data_valid[1] && (data_leaf[0] == data_leaf[1])));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) !(data_valid[0] && data_valid[1] && (data_leaf[0] == data_leaf[1])
+                                                         && (data_head[0] == data_head[1])));
 
 endmodule

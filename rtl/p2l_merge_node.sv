@@ -1,11 +1,10 @@
-// Two-way merge node that passes the smaller head and keeps segments apart.
+// Two-way merge node that passes the smaller head into its queue and keeps segments apart.
 module p2l_merge_node #(
   parameter int WAY_BITS = 4,
   parameter int RIGHT_FIRST = 1
 ) (
   input  logic                   clk,
   input  logic                   rst,
-  input  logic                   scan_en,
   input  logic                   a_valid,
   input  logic [64+WAY_BITS:0]   a_token,
   output logic                   a_pop,
@@ -13,7 +12,7 @@ module p2l_merge_node #(
   input  logic [64+WAY_BITS:0]   b_token,
   output logic                   b_pop,
   input  logic                   out_room,
-  output logic                   out_valid,
+  output logic                   out_push,
   output logic [64+WAY_BITS:0]   out_token
 );
 
@@ -27,9 +26,7 @@ module p2l_merge_node #(
   logic                  a_smaller;
   logic                  take_a;
   logic                  take_b;
-  logic                  emit;
   logic                  merged_last;
-  logic                  gated_clk;
   logic [64+WAY_BITS:0]  chosen;
 
   // A side is done once its last token of the segment has left, the other side then runs alone
@@ -55,17 +52,18 @@ module p2l_merge_node #(
     end
   end
 
-  assign emit = (!out_valid || out_room) && (take_a || take_b);
-  assign a_pop = emit && take_a;
-  assign b_pop = emit && take_b;
+  assign out_push = out_room && (take_a || take_b);
+  assign a_pop = out_push && take_a;
+  assign b_pop = out_push && take_b;
   assign chosen = take_a ? a_token : b_token;
+  assign out_token = {chosen[64+WAY_BITS:LAST+1], merged_last, chosen[63:0]};
 
   // SEGMENT STATE
   always_ff @(posedge clk) begin
     if (rst) begin
       a_done <= 1'b0;
       b_done <= 1'b0;
-    end else if (emit) begin
+    end else if (out_push) begin
       if (a_done) begin
         a_done <= !b_token[LAST];
       end else if (b_done) begin
@@ -75,28 +73,6 @@ module p2l_merge_node #(
         b_done <= take_b && b_token[LAST];
       end
     end
-  end
-
-  // OUTPUT REGISTER
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      out_valid <= 1'b0;
-    end else if (emit) begin
-      out_valid <= 1'b1;
-    end else if (out_room) begin
-      out_valid <= 1'b0;
-    end
-  end
-
-  p2l_clock_gate u_gate (
-    .clk         (clk),
-    .enable      (emit),
-    .test_enable (scan_en),
-    .gated_clk   (gated_clk)
-  );
-
-  always_ff @(posedge gated_clk) begin
-    out_token <= {chosen[64+WAY_BITS:LAST+1], merged_last, chosen[63:0]};
   end
 
 endmodule
