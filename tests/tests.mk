@@ -51,3 +51,37 @@ x-check:
 	  status=$$?; grep -E "^x-check|Error|error" $(X_DIR)/seed$$seed.log | head -12; \
 	  [ $$status -eq 0 ] || { echo "x-check seed $$seed failed, see $(X_DIR)/seed$$seed.log"; exit 1; }; \
 	done
+
+# MERGE TREE
+# Sorter and merge tree alone under full-rate victim segments. MERGE_RTL_DIR points the bench at a copy of rtl/.
+MERGE_DIR ?= build/tests/merge_tree
+MERGE_RTL_DIR ?= rtl
+MERGE_RTL := $(patsubst rtl/%,$(MERGE_RTL_DIR)/%,$(X_RTL))
+MERGE_RUNS ?= ordered reversed equal smallest random mixed
+MERGE_SEGMENTS ?= 2000
+MERGE_SEED ?= 1
+MERGE_STALL ?= 30
+# A tree one cycle slower keeps a constant delay, so the delay is also held to the largest steady figure of
+# the specification (130, reversed keys). 0 turns the bound off.
+MERGE_DELAY_LIMIT ?= 130
+MERGE_JOBS ?= 4
+
+.PHONY: merge-test
+
+merge-test:
+	@mkdir -p $(MERGE_DIR)
+	@printf '%s\n' $(MERGE_RTL) tb/models/fakeregfile_128x64.v tests/merge_tree/merge_tree_tb.sv > $(MERGE_DIR)/files.f
+	verilator --binary --timing --assert -j $(MERGE_JOBS) --threads 1 -Wno-fatal -Wno-lint -Wno-style \
+	  -Wno-SPECIFYIGN --timescale 1ns/1ps --top-module merge_tree_tb -Mdir $(MERGE_DIR)/obj -f $(MERGE_DIR)/files.f \
+	  -v $(SCAN_SEQUENTIAL) > $(MERGE_DIR)/build.log 2>&1 \
+	  || { grep -E "%Error" $(MERGE_DIR)/build.log | head -20; exit 1; }
+	@status=0; start=$$(date +%s); \
+	for run in $(MERGE_RUNS) stall; do \
+	  if [ $$run = stall ]; then args="+pattern=mixed +stall=$(MERGE_STALL)"; else args="+pattern=$$run"; fi; \
+	  $(MERGE_DIR)/obj/Vmerge_tree_tb $$args +segments=$(MERGE_SEGMENTS) +seed=$(MERGE_SEED) \
+	    +delay_limit=$(MERGE_DELAY_LIMIT) > $(MERGE_DIR)/$$run.log 2>&1 || status=1; \
+	  grep -E "^(PASS|FAIL|ERROR|FIGURE)|%Error" $(MERGE_DIR)/$$run.log | head -40; \
+	  grep -q "^MERGE PASS" $(MERGE_DIR)/$$run.log || status=1; \
+	done; \
+	echo "merge-test $$(( $$(date +%s) - start )) s"; \
+	exit $$status
