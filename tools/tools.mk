@@ -23,5 +23,16 @@ equiv: build/layout/3_place.odb
 	P2L_RTL_FILES="$(RTL_FILES)" P2L_SYNTH_STAGES="$(abspath build/synth/stages)" \
 	  tools/equiv.sh build/layout/3_place.v build/equiv $(THREADS)
 
+# equivalence of any netlist of the flow against the RTL: $(call equiv_netlist,NETLIST,WORK_FOLDER)
+equiv_netlist = P2L_RTL_FILES="$(RTL_FILES)" P2L_SYNTH_STAGES="$(abspath build/synth/stages)" \
+  tools/equiv.sh $(1) $(2) $(THREADS)
+
 # four-state simulation from X: $(call four_state_sim,FILE_LIST,TOP,PLUSARGS); an $error fails the command
 four_state_sim = poppy sim -f $(1) --top $(2) -nospecify --timescale 1ns/1ps --threads 1 --build-threads 4 $(3)
+
+# cells and registers by unit, from a synthesis that keeps the units apart (report only)
+.PHONY: synth-units
+synth-units:
+	@mkdir -p build/synth_units
+	P2L_RTL_FILES="$(RTL_FILES)" gatesyn tools/synth_units.tcl build/synth_units $(THREADS) > build/synth_units/synth.log 2>&1
+	@grep -E "^=== |cells$$" build/synth_units/synth.log
