@@ -47,6 +47,26 @@ eco: $(ECO_DIR)/eco.gds $(ECO_REPORTS)/summary.rpt
 
 .PHONY: eco
 
+# HOLD CLOSURE OF THE FROZEN DESIGN
+# The last hold repair runs on the routed database with extracted parasitics, where the port
+# budgets count from the extracted tree. Global-route estimates had put one port net's wire
+# 6 ps slower than extracted, so its path missed the 5 ps margin unseen. The ECO stage does
+# the round, with the kit's own rules and no ban, and its output is the frozen design.
+OWN_KIT := build/kit_own
+CLOSURE_DIR := $(LAYOUT_DIR)/closure
+
+$(OWN_KIT)/banned_cells.txt:
+	@mkdir -p $(OWN_KIT)
+	cp $(FLOW_HOME)/platforms/asap7/setRC.tcl $(FLOW_HOME)/platforms/asap7/rcx_patterns.rules $(OWN_KIT)/
+	printf '# the kit as installed bans no cell\n' > $@
+
+$(OWN_KIT)/setRC.tcl $(OWN_KIT)/rcx_patterns.rules: $(OWN_KIT)/banned_cells.txt
+
+$(LAYOUT_DIR)/final.odb: $(LAYOUT_DIR)/5_2_route.odb $(OWN_KIT)/banned_cells.txt $(ECO_SCRIPTS)
+	$(MAKE) $(CLOSURE_DIR)/eco.odb $(CLOSURE_DIR)/reports/summary.rpt \
+	  ECO_DIR=$(CLOSURE_DIR) ECO_KIT=$(OWN_KIT) ECO_FROZEN=$(LAYOUT_DIR)/5_2_route.odb
+	for ext in def v spef odb; do cp $(CLOSURE_DIR)/eco.$$ext $(LAYOUT_DIR)/final.$$ext || exit 1; done
+
 # OWN CHECKS OF THE ECO
 # The floorplan check compares outline, macros and pins with the frozen design, and the
 # cell check holds the ECO to the update's banned cells
@@ -99,3 +119,26 @@ eco-estimate: $(ESTIMATE_DIR)/kit/setRC.tcl $(ECO_FROZEN) $(ECO_REPORTS)/before_
 	@echo "updated capacitance:"; cat $(ECO_REPORTS)/before_*_summary.rpt
 
 .PHONY: eco-estimate
+
+# TEST BAN
+# The ECO's replacement of banned cells, once on the frozen database with a ban that hits cells the
+# design uses, in a folder of its own. Outside CI, for example
+#   make eco-ban-test BAN_TEST="BUFx3_ASAP7_75t_R SDFHx2_ASAP7_75t_R"
+# It passes when no instance of any banned cell is left, the netlist is equivalent to the RTL, as the
+# frozen one is, and the ECO's own timing report shows no miss.
+BAN_TEST ?=
+BAN_DIR := build/eco_ban
+
+eco-ban-test: $(ECO_FROZEN) $(ECO_KIT_FILES)
+	@test -n "$(BAN_TEST)" || { echo "BAN_TEST names no cell"; exit 1; }
+	@mkdir -p $(BAN_DIR)/kit
+	cp $(ECO_KIT)/setRC.tcl $(ECO_KIT)/rcx_patterns.rules $(BAN_DIR)/kit/
+	{ cat $(ECO_KIT)/banned_cells.txt; printf '%s\n' $(BAN_TEST); } > $(BAN_DIR)/kit/banned_cells.txt
+	@for cell in $(BAN_TEST); do \
+	  printf '%s used by the frozen design: ' $$cell; grep -c "^ *$$cell " $(LAYOUT_DIR)/final.v || true; \
+	done
+	$(MAKE) eco check-cells-eco ECO_DIR=$(BAN_DIR) ECO_KIT=$(BAN_DIR)/kit
+	$(call equiv_netlist,$(BAN_DIR)/eco.v,$(BAN_DIR)/equiv)
+	@! grep -E "WNS +-" $(BAN_DIR)/reports/summary.rpt || { echo "the ECO with the test ban misses timing"; exit 1; }
+
+.PHONY: eco-ban-test

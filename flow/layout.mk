@@ -83,11 +83,11 @@ $(LAYOUT_DIR)/5_1_global.odb: export P2L_ROUTE_STEP := global
 $(LAYOUT_DIR)/5_1_global.odb: $(LAYOUT_DIR)/4_cts.odb $(LAYOUT_DIR)/route.sha
 	$(call layout_stage,flow/route.tcl,5_1_global)
 
-$(LAYOUT_DIR)/final.odb: export P2L_ROUTE_STEP := detailed
-$(LAYOUT_DIR)/final.odb: $(LAYOUT_DIR)/5_1_global.odb
+$(LAYOUT_DIR)/5_2_route.odb: export P2L_ROUTE_STEP := detailed
+$(LAYOUT_DIR)/5_2_route.odb: $(LAYOUT_DIR)/5_1_global.odb
 	$(call layout_stage,flow/route.tcl,5_2_route)
 
-$(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.v: $(LAYOUT_DIR)/final.odb
+$(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.v $(LAYOUT_DIR)/final.spef: $(LAYOUT_DIR)/final.odb
 
 global-route: $(LAYOUT_DIR)/5_1_global.odb
 route: $(LAYOUT_DIR)/final.odb

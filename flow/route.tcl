@@ -3,7 +3,7 @@ set_thread_count $threads
 set start [clock seconds]
 
 # The route runs as two steps, so global routing can be judged before detailed routing starts:
-# global (4_cts to 5_1_global) and detailed (5_1_global to final). Unset, it runs both.
+# global (4_cts to 5_1_global) and detailed (5_1_global to 5_2_route). Unset, it runs both.
 set step all
 if {[info exists ::env(P2L_ROUTE_STEP)]} {
   set step $::env(P2L_ROUTE_STEP)
@@ -26,7 +26,11 @@ if {$step eq "detailed"} {
 }
 
 # CONSTRAINTS
-# The SDC is read after a first estimate, so the port budgets count from the tree's real arrivals
+# The SDC is read after a first estimate, so the port budgets count from the tree's real arrivals.
+# Their reference register, the one nearest the mean arrival, is picked as the SDC is read, so
+# the SDC is read again whenever the parasitics change. The register picked on placement
+# estimates arrived 3 ps after the ff mean once the wires were extracted, and the routed report
+# then read hold on the input ports 4.7 ps better than sign-off did.
 source $rc_file
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
@@ -93,6 +97,7 @@ if {$step ne "detailed"} {
 
   # REPAIR ON GLOBAL ROUTES
   estimate_parasitics -global_routing
+  read_sdc $sdc_func
   report_stage "After global routing"
   set before [dict get [cell_counts] buffers]
   # Extracted wires at sign-off are slower than these estimates, so the repairs keep every
@@ -115,6 +120,7 @@ if {$step ne "detailed"} {
   }
 
   estimate_parasitics -global_routing
+  read_sdc $sdc_func
   report_stage "Global routing stage"
   report_checks -path_delay max -scenes ss -group_path_count 5 -format full_clock_expanded -digits 1 > ${report}_global_setup.rpt
   report_checks -path_delay min -scenes ff -group_path_count 5 -format full_clock_expanded -digits 1 > ${report}_global_hold.rpt
@@ -197,16 +203,17 @@ check_placement -verbose
 
 # OUTPUTS
 # The DEF is written before extraction, which drops the router's patches
-write_db $layout_dir/final.odb
-write_def $layout_dir/final.def
-write_verilog -remove_cells $filler_cells $layout_dir/final.v
+write_db $layout_dir/5_2_route.odb
+write_def $layout_dir/5_2_route.def
+write_verilog -remove_cells $filler_cells $layout_dir/5_2_route.v
 
 # EXTRACTED TIMING
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $layout_dir/final.spef
+write_spef $layout_dir/5_2_route.spef
 foreach corner {ss ff tt} {
-  read_spef -corner $corner $layout_dir/final.spef
+  read_spef -corner $corner $layout_dir/5_2_route.spef
 }
+read_sdc $sdc_func
 report_stage "Routed"
 report_checks -path_delay max -scenes ss -group_path_count 5 -format full_clock_expanded -digits 1 > ${report}_setup.rpt
 report_checks -path_delay min -scenes ff -group_path_count 5 -format full_clock_expanded -digits 1 > ${report}_hold.rpt
