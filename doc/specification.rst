@@ -901,8 +901,8 @@ update's ECO, therefore move neither pins nor macros.
   of 0.27 um (145.800 um). The core width is C / h rounded up to the site of
   0.054 um, 4,382 sites (236.628 um).
 
-The die of release 1.1 is therefore 240.948 x 149.970 um, 36,134.9 um2
-(1.607:1), and the locked goal is at most 42,400 um2. Release 1.0 had
+The die of release 1.1 is therefore 240.948 x 150.120 um, 36,171.1 um2
+(1.605:1), and the locked goal is at most 42,400 um2. Release 1.0 had
 260.442 x 162.540 um (42,332.2 um2) from R7's netlist. The floorplan check
 compares the outline with these figures and measures utilization against the
 52% start. The floorplan, pins, macros and power grid follow from the same
