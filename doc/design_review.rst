@@ -338,3 +338,35 @@ is in and its checks pass.
      - ``runs/r11_merge_tree.rst``
      - closed
 
+   * - RV-15
+     - A fresh clone of main holds no tag ``v1.0``, though the README said the
+       release was tagged.
+     - low
+     - In the README. Each release is named by its commit (release 1.0 is
+       74478b3), with how to build it, and no tag is claimed.
+     - ``README.rst``
+     - closed
+   * - RV-16
+     - The ECO's replacement of banned cells had never replaced a cell, since
+       the frozen flow already avoids all 26 banned kinds.
+     - medium
+     - In the flow. ``make eco-ban-test`` runs the ECO on the frozen database
+       with a test ban of kinds the design uses, in its own folder. With
+       BUFx4_ASAP7_75t_R and SDFHx1_ASAP7_75t_L it replaced all 322
+       instances, the netlist was proved equivalent to the RTL and timing met.
+     - ``runs/r13_test_ban.rst`` (outside CI)
+     - closed
+   * - RV-17
+     - At FF the flow read hold 4 ps better than sign-off on input-port paths
+       (+6.3 against +2.1 ps in R8), because the port budgets' reference
+       register was picked once on placement estimates, so the 5 ps margin was
+       not a real one.
+     - medium
+     - In the flow. The routing stage reads the constraints again after each
+       change of parasitics, and the routed database gets one hold round on
+       extracted wires (the ECO stage with the kit's own rules). On release
+       1.1 the worst hold at FF is +5.1 ps in the flow and +4.6 ps at
+       sign-off; input-port paths agree within 0.35 ps, other paths within
+       1.2 ps, the rest being the two extractions' difference.
+     - ``runs/r12_release_1_1.rst``
+     - closed

@@ -576,7 +576,7 @@ the run written last (run 15), whose words are read as they arrive, and the run
 drained last in the segment before, whose queue only frees as its last words
 leave. A lost cycle is never made up, because the tree sends one word a cycle
 at most. ``make merge-test`` drives the sorter and the tree from reset through
-2,000 full segments a key pattern (run R11, seeds 1 to 3):
+2,000 full segments a key pattern (run R11, seeds 1 to 5):
 
 .. list-table::
    :header-rows: 1
@@ -596,14 +596,15 @@ at most. ``make merge-test`` drives the sorter and the tree from reset through
      - 0 to 2
    * - one run holding the 8 smallest keys
      - 131 to 148, creeping
-     - 16 to 17
+     - 16 to 21
    * - a different pattern in every segment
      - 130 to 137, creeping
-     - 678 to 720
+     - 641 to 720
 
-The rate stays one record a cycle on average (at worst 17 extra cycles over
-2,000 segments, apart from the mixed patterns), but the start-up delay is not
-constant under the last two patterns. This is an open item of release 1.1. We
+The rate stays one record a cycle on average (at worst 21 longer segments in
+2,000, apart from the mixed patterns), but the start-up delay is not constant
+under the last three patterns, and the test fails on them (on random keys at
+seeds 2 to 5). This is an open item of release 1.1. We
 tried leaf queues of 3 to 10 places and six orders of service at the read port
 (``runs/r11_merge_tree.rst``), and none held 128 cycles for every segment of
 the last two patterns.
@@ -1049,6 +1050,13 @@ The ECO on R8's database (R9) replaced no cell, resized one buffer on the one
 hold path under the margin and routed two nets again. Its sign-off with the
 updated extraction rules passes at +54.3 ps of setup at SS and +3.9 ps of hold
 at FF (``runs/r09_eco.rst``).
+
+On the frozen database of release 1.1 the update moves setup at SS from +74.8
+to +59.4 ps and hold at FF from +5.1 to +6.0 ps (``make eco-estimate``, flow
+figures), so the ECO finds nothing to repair and changes no instance
+(``runs/r12_release_1_1.rst``). A run with a test ban of two kinds that the
+design uses replaced all 322 of their instances, kept the netlist equivalent
+and met timing (``runs/r13_test_ban.rst``).
 
 RTL freeze
 ==========

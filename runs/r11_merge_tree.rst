@@ -191,13 +191,14 @@ reversed case and its mirror, where run 0 is drained last and needed first, and
 the forecast by key came two cycles late. Deeper queues help only the mixed
 patterns and cost 1,120 flops a place.
 
-We kept 3 places and the class order: four words a leaf, the in-order, reversed,
-equal and random patterns at 128 cycles a segment (random: 0 at seed 1, 2 at
-seeds 2 and 3), and GC at 128 in the ``workload`` run. The patterns with all
-smallest keys in one run and a new pattern in every segment lose a few cycles at
-some boundaries, and their start-up delay creeps (131 to 148 and 130 to 137
-cycles). They stay failing checks of ``make merge-test`` and an open item of the
-specification (Steady state, RV-12).
+We kept 3 places and the class order: four words a leaf, keys in order,
+reversed and all equal at 128 cycles a segment with a constant delay, and GC at
+128 in the ``workload`` run. At seeds 1 to 5 the other patterns lost cycles at
+some boundaries, so their start-up delay crept: random keys in 0 to 2 segments
+of 2,000 (the check passes at seed 1 only), the 8 smallest keys in one run in
+16 to 21 (131 to 148 cycles of delay), and a new pattern every segment in 641
+to 720 (130 to 137). They stay failing checks of ``make merge-test`` and an open
+item of the specification (Steady state, RV-12).
 
 A copy of the built tree with one more register stage in its read path took 150
 cycles a segment with every pattern and failed, so the test sees a slower tree.
