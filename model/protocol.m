@@ -1,14 +1,16 @@
 -- Message-level model of the journal merge engine with the host, the map
 -- cache and the relocation engine, at 2 LBAs, 2 tags, 2 hazard entries and
 -- segments of 1 and 2 records.
--- Left out: cycle timing (the T+3 hazard visibility is in validity.m, the
--- 8-cycle acknowledgment delay is not modelled), CRC errors, resets, zones
--- (one open segment takes host writes and relocation copies alike), sorting,
--- the 16-bit sequence wrap (sequences are small integers, newer means
--- larger), the APB counters and map reads by the host. Lookups are answered
--- in order. An acknowledgment is taken in the step that applies its update,
--- because mc_ack_ready is always high. Two host writes per LBA and four
--- segments of two pages bound the state space.
+-- Left out: cycle timing (validity.m and hazard.m model the engine's cycles,
+-- and the 8-cycle acknowledgment delay is not modelled), resets, zones (one
+-- open segment takes host writes and relocation copies alike), sorting, the
+-- 16-bit sequence wrap (sequences are small integers, newer means larger),
+-- the APB counters and map reads by the host. A record is read with a bad
+-- CRC only when a newer write of its LBA has been accepted. Lookups are
+-- answered and decided in order, so a segment's last lookup is also its
+-- last decided one. An acknowledgment is taken in the step that applies its
+-- update, because mc_ack_ready is always high. Two host writes per LBA and
+-- four segments of two pages bound the state space.
 
 const
   LBAS: 2;
@@ -22,11 +24,15 @@ const
   HOST_DEPTH: 1;                -- host map updates not yet issued
 
   -- rule switches, all false for the intended protocol
+  -- ACK_WAITS_ON_RSP runs with one hazard entry. Its deadlock needs a held
+  -- response, an rl word and a buffered copy at once, and 2 LBAs give too few
+  -- live records to also hold two entries.
   ANY_PENDING_BLOCKS: false;    -- any entry on the LBA makes a record stale
   ACK_WAITS_ON_RSP: false;      -- updates stay behind a held lookup
-  ERASE_BEFORE_MARKER: false;   -- relocation engine erases without the marker
+  ERASE_BEFORE_MARKER: false;   -- relocation engine erases without the segment end
   VICTIM_UNACKED: false;        -- a segment with unacknowledged writes may be a victim
   NO_ACK_ON_REFUSE: false;      -- a refused relocation update gets no ack
+  ERASE_ON_END_ENTRY: false;    -- an end entry lets the erase go before its own copy
 
 type
   lba_t: scalarset(LBAS);
@@ -93,20 +99,23 @@ type
   end;
 
   victim_t: record
-    active: boolean;
-    next: fill_t;               -- next slot to look up
+    active: boolean;            -- taken, end not yet sent
+    next: fill_t;               -- next slot to take
     outstanding: 0..SLOTS;
     relocated: fill_t;
     stale: fill_t;
+    crc_bad: fill_t;
   end;
 
   rl_t: record
     marker: boolean;
+    last: boolean;              -- end of segment, on an entry or a marker
     lba: lba_t;
     seq: seq_t;
     old: ppa_t;                 -- entry: old page, marker: old.seg only
-    relocated: fill_t;
+    relocated: fill_t;          -- counts with last only
     stale: fill_t;
+    crc_bad: fill_t;
   end;
 
   host_update_t: record
@@ -134,8 +143,6 @@ var
   victim: array [seg_t] of victim_t;
   intake_busy: boolean;
   intake: seg_t;
-  order: array [0..1] of seg_t;   -- victims in marker order
-  order_count: 0..2;
   rl: array [0..RL_DEPTH-1] of rl_t;
   rl_count: 0..RL_DEPTH;
 
@@ -225,6 +232,25 @@ begin
     hazard[e].valid & hazard[e].lba = x & hazard[e].seq = s end;
 end;
 
+function victims_in_flight(): 0..SEGS;
+var
+  n: 0..SEGS;
+begin
+  n := 0;
+  for s: seg_t do
+    if victim[s].active then
+      n := n + 1;
+    end;
+  end;
+  return n;
+end;
+
+-- every record of the victim taken, so its end can be sent
+function end_pending(v: seg_t): boolean;
+begin
+  return victim[v].active & !(intake_busy & intake = v);
+end;
+
 function free_entry_exists(): boolean;
 begin
   return exists e: entry_t do !hazard[e].valid end;
@@ -251,7 +277,7 @@ end;
 function quiescent(): boolean;
 begin
   return host_count = 0 & pipe_count = 0 & !response.valid & rl_count = 0
-       & !buffer_full & !update_full & !intake_busy & order_count = 0
+       & !buffer_full & !update_full & !intake_busy
        & (forall e: entry_t do !hazard[e].valid end)
        & (forall t: tag_t do !context[t].busy end)
        & (forall s: seg_t do segment[s].state != VICTIM end);
@@ -363,6 +389,7 @@ begin
     undefine victim[s].outstanding;
     undefine victim[s].relocated;
     undefine victim[s].stale;
+    undefine victim[s].crc_bad;
     received[s] := 0;
     marked[s] := false;
     unanswered[s] := 0;
@@ -383,8 +410,6 @@ begin
   end;
   intake_busy := false;
   undefine intake;
-  undefine order;
-  order_count := 0;
   undefine rl;
   rl_count := 0;
   buffer_full := false;
@@ -519,7 +544,7 @@ end;
 
 ruleset v: seg_t do
   rule "victim segment arrives"
-    segment[v].state = CLOSED & !intake_busy & order_count < 2
+    segment[v].state = CLOSED & !intake_busy & victims_in_flight() < 2
     & free_pages() >= reserved_pages() + segment[v].fill
     & (VICTIM_UNACKED | forall i: slot_t do
          i < segment[v].fill -> !pending(segment[v].page[i].lba, segment[v].page[i].seq) end)
@@ -531,10 +556,9 @@ ruleset v: seg_t do
     victim[v].outstanding := 0;
     victim[v].relocated := 0;
     victim[v].stale := 0;
+    victim[v].crc_bad := 0;
     intake_busy := true;
     intake := v;
-    order[order_count] := v;
-    order_count := order_count + 1;
   end;
 end;
 
@@ -574,12 +598,34 @@ begin
   end;
 end;
 
+-- A record is read with a bad CRC only when a newer write of its LBA has
+-- been accepted, because a live record lost this way is for the firmware to
+-- recover from the CRC count.
+rule "engine skips a record with a bad CRC"
+  intake_busy
+  & segment[intake].page[victim[intake].next].seq
+    < last_seq[segment[intake].page[victim[intake].next].lba]
+==>
+begin
+  alias v: victim[intake] do
+    v.crc_bad := v.crc_bad + 1;
+    v.next := v.next + 1;
+    if v.next = segment[intake].fill then
+      intake_busy := false;
+      undefine intake;
+    end;
+  end;
+end;
+
 rule "engine takes response"
   response.valid & rl_count < RL_DEPTH
 ==>
 var
   newer: boolean;
   own_page: boolean;
+  live: boolean;
+  last: boolean;
+  v: seg_t;
   m: rl_t;
 begin
   assert context[response.tag].busy "response for a tag with no lookup in flight";
@@ -594,19 +640,43 @@ begin
       newer := exists e: entry_t do
         hazard[e].valid & hazard[e].lba = c.lba & hazard[e].seq > c.seq end;
     end;
-    alias vic: victim[c.ppa.seg] do
-      if own_page & !newer then
-        undefine m;
-        m.marker := false;
-        m.lba := c.lba;
-        m.seq := c.seq;
-        m.old := c.ppa;
-        push_rl(m);
+    live := own_page & !newer;
+    v := c.ppa.seg;
+
+    -- The segment's last decided lookup carries its end, on its entry when
+    -- live and as a marker in its place when stale.
+    last := end_pending(v) & victim[v].outstanding = 1;
+    alias vic: victim[v] do
+      if live then
         vic.relocated := vic.relocated + 1;
       else
         vic.stale := vic.stale + 1;
       end;
       vic.outstanding := vic.outstanding - 1;
+      undefine m;
+      m.marker := !live;
+      m.last := last;
+      if live then
+        m.lba := c.lba;
+        m.seq := c.seq;
+        m.old := c.ppa;
+      else
+        m.old.seg := v;
+      end;
+      if last then
+        cover "live last record carries its segment end" live;
+        cover "stale last record gives its slot to a marker" !live;
+        assert vic.relocated + vic.stale + vic.crc_bad = segment[v].fill
+          "end counts do not add up to the record count";
+        m.relocated := vic.relocated;
+        m.stale := vic.stale;
+        m.crc_bad := vic.crc_bad;
+        undefine vic;
+        vic.active := false;
+      end;
+      if live | last then
+        push_rl(m);
+      end;
     end;
     c.busy := false;
     undefine c.lba;
@@ -619,57 +689,57 @@ begin
   undefine response.ppa;
 end;
 
-rule "engine sends end-of-segment marker"
-  order_count > 0 & rl_count < RL_DEPTH
-  & !(intake_busy & intake = order[0])
-  & victim[order[0]].outstanding = 0
-==>
-var
-  m: rl_t;
-begin
-  alias v: order[0] do
-    assert victim[v].relocated + victim[v].stale = segment[v].fill
-      "marker counts do not add up to the record count";
-    undefine m;
-    m.marker := true;
-    m.old.seg := v;
-    m.relocated := victim[v].relocated;
-    m.stale := victim[v].stale;
-    push_rl(m);
-    victim[v].active := false;
-    undefine victim[v].next;
-    undefine victim[v].outstanding;
-    undefine victim[v].relocated;
-    undefine victim[v].stale;
+-- A segment whose last record was taken with no lookup undecided (a tail of
+-- records with a bad CRC) sends its end as a marker of its own.
+ruleset v: seg_t do
+  rule "engine sends waiting marker"
+    end_pending(v) & victim[v].outstanding = 0 & rl_count < RL_DEPTH
+  ==>
+  var
+    m: rl_t;
+  begin
+    alias vic: victim[v] do
+      cover "segment ends on a waiting marker" true;
+      assert vic.relocated + vic.stale + vic.crc_bad = segment[v].fill
+        "end counts do not add up to the record count";
+      undefine m;
+      m.marker := true;
+      m.last := true;
+      m.old.seg := v;
+      m.relocated := vic.relocated;
+      m.stale := vic.stale;
+      m.crc_bad := vic.crc_bad;
+      push_rl(m);
+      undefine vic;
+      vic.active := false;
+    end;
   end;
-  if order_count = 2 then
-    order[0] := order[1];
-  end;
-  order_count := order_count - 1;
-  undefine order[order_count];
 end;
 
 
 -- RELOCATION ENGINE
 
 -- The relocation engine takes rl in order, and only when its buffer has room,
--- so a marker waits behind an entry that cannot be copied yet.
+-- so a segment end waits behind an entry that cannot be copied yet. An end
+-- entry is a copy request like any other entry.
 rule "relocation engine takes rl"
   rl_count > 0 & !buffer_full
 ==>
 begin
   alias m: rl[0] do
-    if m.marker then
-      assert segment[m.old.seg].state = VICTIM "marker for a segment that is not a victim";
-      assert received[m.old.seg] = m.relocated "marker arrives before its entries";
-      marked[m.old.seg] := true;
-    else
-      assert segment[m.old.seg].state = VICTIM "entry for a segment that is not a victim";
-      assert !marked[m.old.seg] "entry after its segment's marker";
+    assert segment[m.old.seg].state = VICTIM "rl word for a segment that is not a victim";
+    assert !marked[m.old.seg] "rl word after its segment's end";
+    if !m.marker then
       buffer := m;
       buffer_full := true;
       received[m.old.seg] := received[m.old.seg] + 1;
       unanswered[m.old.seg] := unanswered[m.old.seg] + 1;
+    end;
+    if m.last then
+      assert received[m.old.seg] = m.relocated "segment end before its entries";
+      assert m.relocated + m.stale + m.crc_bad = segment[m.old.seg].fill
+        "end counts do not add up to the record count";
+      marked[m.old.seg] := true;
     end;
   end;
   pop_rl();
@@ -704,11 +774,16 @@ begin
   undefine update;
 end;
 
+-- With ERASE_ON_END_ENTRY the end entry still waiting in the buffer for its
+-- copy is not counted.
 ruleset v: seg_t do
   rule "relocation engine erases victim"
-    segment[v].state = VICTIM & unanswered[v] = 0
-    & (marked[v] | (ERASE_BEFORE_MARKER
-                    & !(buffer_full & buffer.old.seg = v)))
+    segment[v].state = VICTIM
+    & ((marked[v] & unanswered[v] = 0)
+       | (ERASE_BEFORE_MARKER & unanswered[v] = 0
+          & !(buffer_full & buffer.old.seg = v))
+       | (ERASE_ON_END_ENTRY & marked[v] & unanswered[v] = 1
+          & buffer_full & buffer.last & buffer.old.seg = v))
   ==>
   begin
     for x: lba_t do
