@@ -370,3 +370,15 @@ is in and its checks pass.
        1.2 ps, the rest being the two extractions' difference.
      - ``runs/r12_release_1_1.rst``
      - closed
+   * - RV-18
+     - ``protocol.m`` still sent every segment end as a separate marker, and
+       ``validity.m`` had neither the waiting marker's patience nor the split
+       of the end counts over R+3 and R+4.
+     - medium
+     - In the models. Both follow the ``rl`` format of 1.0; the hazard table
+       moved to ``hazard.m`` to keep each run under five minutes. Six new
+       switches, among them ``ERASE_ON_END_ENTRY``, ``END_COUNT_SKIPS_LAST``
+       and ``GAP_WHILE_GAP_COMING``. ``ACK_WAITS_ON_RSP`` now needs one hazard
+       entry to deadlock (DR-13), since no separate marker fills ``rl``.
+     - ``make model`` (all 15 switches bring back their counterexample)
+     - closed

@@ -871,8 +871,8 @@ Size
    * - Synthesis, release 1.1
      - 68,320, of them 21,704 registers (7,041 in the merge tree)
      - R11
-   * - Routed, release 1.1
-     - see ``runs/r12_release_1_1.rst``
+   * - Routed, release 1.1, with the hold closure round
+     - 85,677
      - R12
 
 The plan estimated about 50,000 cells and 14,000 flops. Release 1.0 spent

@@ -19,6 +19,12 @@ R7     61e6dfc     sign-off PASS   +51.4 so   0          +4.9 so    0         0 
 R8     24afd44     sign-off PASS   +55.0 so   0          +2.1 so    0         0      22,850     `r08_closure.rst`
 R9     24afd44     ECO, PASS       +54.3 so   0          +3.9 so    0         0      22,850     `r09_eco.rst`
 R10    d7455cb     release PASS    +55.0 so   0          +2.1 so    0         0      22,850     `r10_release.rst`
+R11    5e25b41     synthesis       -136 est.  n/a        n/a        n/a       n/a    16,227     `r11_merge_tree.rst`
+R12    558d224     sign-off PASS   +77.3 so   0          +4.6 so    0         0      19,453     `r12_release_1_1.rst`
+R13    b40612f     ECO, test ban   +63.5      0          +6.0       0         0      n/a        `r13_test_ban.rst`
+R14    558d224     ECO, frozen     +74.3 so   0          +4.9 so    0         0      19,453     `r12_release_1_1.rst`
+                   check tool row
+R15    f94456e     release bars    see record                                              `r15_release.rst`
 =====  ==========  ==============  =========  =========  =========  ========  =====  =========  =========================
 
 Area is the standard-cell and macro area (synthesis), or the placed area with
@@ -26,3 +32,7 @@ taps and macros (placement and later). "so" marks a figure from the sign-off
 command with extracted parasitics; the others are the flow's own reports. R9
 is the late kit update's ECO on R8's database, timed with the updated
 extraction rules. R10 is the release bars on both, with R8's figures shown.
+R11 to R15 are release 1.1: R11 the merge tree's synthesis (estimate of the
+synthesis tool), R12 and R14 the frozen design and its ECO from one clean
+``make signoff --record``, R13 the ECO with a test ban (flow figures, updated
+extraction rules), and R15 the release bars.
