@@ -238,9 +238,16 @@ turn.
 * The writer puts each sorted group into the filling buffer, one word a cycle
   in address order. Run r takes words [SORT_LANES x r, SORT_LANES x (r+1)).
 
-A segment opens the buffer not used by the previous one, and waits until the
-merge tree has released it. ``run_written`` tells the tree how far each buffer
-is written, and word i can be read in the cycle after ``run_written`` exceeds i.
+A segment opens the buffer not used by the previous one once the merge tree
+allows it (``run_open``: the segment two back in that buffer is read and two
+places of the tree's segment queue are free). Each group of ``SORT_LANES``
+words, a run, goes into a place of eight words of the buffer: the lowest place
+that holds no unread run. The sorter marks a place taken when it starts a run
+in it, and the tree frees it (``run_read``) with the read of the run's last
+word, so a new run may be written as soon as any run of the segment two back
+has been read, whatever the order in which the tree reads them.
+``run_written`` tells the tree how far each buffer is written, in run order,
+and ``run_place`` gives the place of the run being written.
 
 ``SORT_LANES`` is a parameter, a power of two from 4 to 16, and is 8. Run R1
 synthesized the block at 4, 8 and 16 lanes, and 8 lanes gave the fewest cells
@@ -253,32 +260,30 @@ The merge tree has 128 / ``SORT_LANES`` ways, 16 at 8 lanes. It sits in the east
 third between the two run buffers and reads them in place, so no run is copied
 into flops.
 
-* Leaf j serves run j of every segment in turn, in segment order, and skips a
-  segment that has no run j. It holds four words: a head register for word 0
-  of a run and a queue of three places (``QUEUE_DEPTH``) for the words after it.
-* Each leaf has two read pointers. The head pointer reads word 0 of its run in
-  the next segment as soon as the word is written and the head register is
-  free, whatever the leaf's current run is doing. The run pointer reads words 1
-  to the run's last word in order while the queue has a free place, counting
-  the reads in flight, and passes a run of one word without a read.
-* The tree keeps, for each buffer, which segment it holds (loaded at
-  ``run_start``, with a phase bit that tells it from the segment two back). A
-  pointer reads word i of its segment only while the buffer holds that segment
-  and ``run_written`` exceeds i, so a pointer that has skipped a segment waits
-  for its next one to be opened and is never served from the segment before.
-* Each buffer's read port takes one read a cycle. The request, the choice and
-  the address are combinational in one cycle, and the word is in the leaf at the
-  end of the next. A place freed by a word taken in cycle t is read in t+1 and
-  its word can be taken in t+3, so three places keep one word a cycle flowing
-  from one leaf when its reads are not held.
-* The port serves head reads first, lowest leaf first. Run reads follow in
-  three classes: leaves whose current run has started (head taken), then
-  leaves whose run has not started, then reads for a later run than the one the
-  leaf is sending. Within a class the leaf holding the fewest words goes first,
-  and then the highest leaf, because the highest run is written last and its
-  words are read as they arrive.
-* A leaf offers its head register at the start of each run and its queue after
-  that, until the word flagged last of the run is taken.
+* Leaf j serves run j of every segment, in segment order, and skips a segment
+  that has no run j. It has two lanes, one a run buffer, each with a queue of
+  four words (``QUEUE_DEPTH``). Lane b reads run j of the segment in buffer b
+  word by word, from the run's place, and then waits for the segment two ahead
+  in the same buffer. The next segment's lane so fills while the current one
+  drains from the other buffer, and no run is copied whole into flops.
+* A lane reads a word while its queue has a free place, counting the reads in
+  flight. In the segment opened last in a buffer it reads word i of the run
+  only in the cycle after ``run_written`` shows the word and its place is kept;
+  the segment before it in the buffer is whole.
+* The tree keeps, for each buffer and phase (segment n is in buffer n mod 2
+  with phase n / 2 mod 2), the segment's record count, whether it is still
+  being read, and the place of each of its runs. A segment's state is freed
+  when every lane has read its run.
+* Each buffer's read port takes one read a cycle, for the lane with the fewest
+  words (stored and in flight), then for the highest leaf, whose run is
+  written last. The request, the choice and the address are combinational in
+  one cycle, and the word is in the lane at the end of the next. A place freed
+  by a word taken in cycle t is read in t+1 and its word can be taken in t+3:
+  four places keep one word a cycle flowing from one lane with one read of its
+  run lost to other lanes.
+* A leaf sends from the lane of its current segment (a 2-bit segment tag) until
+  the word flagged last of its run is taken. At most three segments are open
+  between the sorter and the root, so the tag is unambiguous.
 * Two-way merge nodes in heap order pass the smaller key into a two-word queue,
   one level a cycle. Every token carries a last-of-run flag and its segment's
   last run index. A node that has passed the last token of one side takes only
@@ -287,20 +292,20 @@ into flops.
   in flight, the tail of one in the upper levels and the heads of the next at
   the leaves.
 * The root emits one run-buffer word a cycle with the segment's parity (buffer
-  index), segment number, record count and first and last flags.
-* A buffer is released to the sorter once both pointers of every leaf have
-  passed its segment, and only while the four-place queue of segment
-  information has two free places.
+  index), segment number, record count and first and last flags. It sends a
+  segment's first word no earlier than the segment's record count plus 6
+  cycles (``START_MARGIN``) after the tree sees its ``run_start``: 134 cycles
+  for a full segment, which makes the start-up delay 137 cycles for every full
+  segment (Steady state), and 7 for a segment of one record.
 
-Because the buffers have separate read and write ports, the tree reads a run's
-head while the rest of the segment is still being written. The timing of a
-segment's start and of the buffer's release is derived under Steady state.
+Because the buffers have separate read and write ports, the tree reads a run
+while the rest of the segment is still being written, and the sorter writes a
+run while other runs of the segment two back are still being read. The timing
+is derived under Steady state.
 
 Release 1.0 copied every run into 10-word leaf queues, about 11,200 of the
-tree's 14,684 flops, and its start-up delay crept up over the first thousand
-segments, because the last run's head waited for the read port behind the
-other leaves. The head registers and their precedence at the port remove that
-wait. The tree now has 7,041 flops (run R11).
+tree's 14,684 flops. Release 1.1 reads the run buffers in place, with two
+lanes of four words a leaf.
 
 Validity check (``p2l_validity``)
 ---------------------------------
@@ -555,28 +560,35 @@ Steady state
 
 Let W be the cycle in which the sorter writes word 0 of a segment, with
 ``run_start`` high. At full rate it writes one word a cycle, so word 120, the
-head of run 15, is written in W+120. ``run_written`` shows it to the tree's
-input register in W+121, its head read is chosen in W+121 (no other head read
-is waiting then, and head reads go first), and the leaf has it at the end of
-W+122. The four node levels pass the smallest head in W+123 to W+126, and the
-first word leaves the output queue in W+127. This is the shortest start-up
-delay, and keys in order and keys all equal keep it for every segment.
+head of run 15, is written in W+120, and the tree could send the segment's
+first word from W+127 at the earliest (tree input register, read, lane, four
+node levels, output queue). A segment whose smallest keys lie in the runs
+written last must wait for them, and at that moment the read port still fills
+the lanes of those runs while another leaf may send a whole run at one word a
+cycle. A start that follows the segment's own keys therefore moves from segment
+to segment, and each move costs a cycle that is never made up, since the tree
+sends one word a cycle at most.
 
-The sorter is not held by the release while the tree keeps that pace. In a full
-segment the last read of a buffer is word 7 of some run, made in the cycle after
-word 4 is taken, and word 7 leaves the tree at least 6 cycles after its read.
-The release reaches the sorter's write port 5 cycles after the last read, so a
-buffer is free at W+253 at the latest for the segment that the sorter starts in
-W+256. Once the start-up delay has grown by 3 cycles, the release holds the
-sorter, and a further lost cycle delays the sorter's next segment as well.
+The root therefore holds each full segment's first word until 134 cycles
+after the tree's input register sees ``run_start`` (W+1), so that the first
+word leaves the output queue in W+137 for every segment. By then every run of
+the segment is written and most of its lane reads are made. A shorter segment
+is held for its record count plus 6 cycles, the same margin after its last
+word is written.
 
-The start-up delay does grow where a leaf's queue runs dry. Each buffer has one
-read port, and at a segment boundary two leaves can need it in the same cycles:
-the run written last (run 15), whose words are read as they arrive, and the run
-drained last in the segment before, whose queue only frees as its last words
-leave. A lost cycle is never made up, because the tree sends one word a cycle
-at most. ``make merge-test`` drives the sorter and the tree from reset through
-2,000 full segments a key pattern (run R11, seeds 1 to 5):
+The sorter starts the segment after next in the same buffer in W+256. It needs
+a free place for each run, and a place is free once the run in it, of the
+segment two back, has been read; the run read last is the one whose keys are
+largest, whichever place it has. The sorter is therefore not held while any
+place is read, and no order of keys holds it for long. Before the places were
+given out freely, the run written first had to be read before it could be
+written again, and keys in reverse order (run 0 read last) allowed no delay
+above 130, while a run of the smallest keys written last needed at least 134.
+
+``make merge-test`` drives the sorter and the tree from reset through 2,000
+full segments a key pattern, with full-rate input and the output always ready,
+and checks the order, 128 cycles a segment and the start-up delay from segment
+8 on (run R16, seeds 1 to 5):
 
 .. list-table::
    :header-rows: 1
@@ -585,29 +597,23 @@ at most. ``make merge-test`` drives the sorter and the tree from reset through
    * - Keys
      - Start-up delay (cycles)
      - Segments over 128 cycles
-   * - in order, all equal
-     - 127, constant
-     - none
-   * - reversed
-     - 130, constant
+   * - in order, reversed, all equal
+     - 137, constant
      - none
    * - random
-     - 127 to 131, up to 2 steps
-     - 0 to 2
+     - 137, constant
+     - none
    * - one run holding the 8 smallest keys
-     - 131 to 148, creeping
-     - 16 to 21
+     - 137, constant
+     - none
    * - a different pattern in every segment
-     - 130 to 137, creeping
-     - 641 to 720
+     - 137, constant
+     - none
 
-The rate stays one record a cycle on average (at worst 21 longer segments in
-2,000, apart from the mixed patterns), but the start-up delay is not constant
-under the last three patterns, and the test fails on them (on random keys at
-seeds 2 to 5). This is an open item of release 1.1. We
-tried leaf queues of 3 to 10 places and six orders of service at the read port
-(``runs/r11_merge_tree.rst``), and none held 128 cycles for every segment of
-the last two patterns.
+The same test with 30% output back-pressure checks the order only. The
+lane depth, the free places and the hold were chosen by this test
+(``runs/r16_merge_tree_places.rst``): with lanes of three words, or with the
+hold at 131 cycles, some segments still took 129 to 131 cycles.
 
 The ``workload`` run measures GC throughput after a warm-up of 1,000
 segments: 16 segments of a mixed stream (about 80% live), and then 16 segments

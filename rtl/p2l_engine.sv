@@ -97,7 +97,9 @@ module p2l_engine #(
   logic [1:0][7:0]  run_count;
   logic [1:0][24:0] run_segment;
   logic [1:0][7:0]  run_written;
-  logic [1:0]       run_release;
+  logic [1:0][p2l_pkg::SEGMENT_RECORDS/SORT_LANES-1:0] run_read;
+  logic [1:0]       run_open;
+  logic [1:0][$clog2(p2l_pkg::SEGMENT_RECORDS/SORT_LANES)-1:0] run_place;
 
   logic             merge_valid;
   logic             merge_ready;
@@ -188,7 +190,9 @@ module p2l_engine #(
     .run_count        (run_count),
     .run_segment      (run_segment),
     .run_written      (run_written),
-    .run_release      (run_release),
+    .run_place         (run_place),
+    .run_open         (run_open),
+    .run_read         (run_read),
     .count_victim     (count_victim),
     .count_crc_error  (count_crc_error),
     .count_bad_frame  (count_bad_frame)
@@ -207,7 +211,9 @@ module p2l_engine #(
     .run_count        (run_count),
     .run_segment      (run_segment),
     .run_written      (run_written),
-    .run_release      (run_release),
+    .run_place         (run_place),
+    .run_open         (run_open),
+    .run_read         (run_read),
     .out_valid        (merge_valid),
     .out_ready        (merge_ready),
     .out_word         (merge_word),

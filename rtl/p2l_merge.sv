@@ -3,7 +3,8 @@ module p2l_merge
   import p2l_pkg::*;
 #(
   parameter int SORT_LANES = 8,
-  parameter int QUEUE_DEPTH = 3
+  parameter int QUEUE_DEPTH = 4,
+  parameter int START_MARGIN = 6
 ) (
   input  logic                     clk,
   input  logic                     rst,
@@ -15,7 +16,9 @@ module p2l_merge
   input  logic [1:0][7:0]          run_count,
   input  logic [1:0][24:0]         run_segment,
   input  logic [1:0][7:0]          run_written,
-  output logic [1:0]               run_release,
+  input  logic [1:0][$clog2(SEGMENT_RECORDS/SORT_LANES)-1:0] run_place,
+  output logic [1:0]               run_open,
+  output logic [1:0][SEGMENT_RECORDS/SORT_LANES-1:0] run_read,
   output logic                     out_valid,
   input  logic                     out_ready,
   output logic [63:0]              out_word,
@@ -33,6 +36,7 @@ module p2l_merge
   localparam int NODE_DEPTH = 2;
   localparam int INFO_DEPTH = 4;
   localparam int TOKEN_BITS = 65 + WAY_BITS;
+  localparam int LANE_WORD_BITS = 65;
   localparam int INFO_BITS = 1 + SEGMENT_BITS + 8;
   localparam int OUT_BITS = 2 + INFO_BITS + 64;
 
@@ -51,6 +55,8 @@ module p2l_merge
   logic [1:0][7:0]                 count_q;
   logic [1:0][SEGMENT_BITS-1:0]    segment_q;
   logic [1:0][7:0]                 written_q;
+  logic [1:0][7:0]                 written_d;
+  logic [1:0][WAY_BITS-1:0]        place_q;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -58,59 +64,59 @@ module p2l_merge
       count_q <= '0;
       segment_q <= '0;
       written_q <= '0;
+      written_d <= '0;
+      place_q <= '0;
     end else begin
       start_q <= run_start;
       count_q <= run_count;
       segment_q <= run_segment;
       written_q <= run_written;
+      written_d <= written_q;
+      place_q <= run_place;
     end
   end
 
   // BUFFER STATE
-  // Segment n lives in buffer n mod 2, and a phase bit (n / 2 mod 2) tells it from the one two segments back
-  logic [1:0]                      loaded;
-  logic [1:0]                      loaded_phase;
-  logic [1:0][WAY_BITS-1:0]        last_run;
-  logic [1:0][LANE_BITS-1:0]       last_word;
+  // Segment n lives in buffer n mod 2 with phase n / 2 mod 2. Each buffer keeps the state of two
+  // segments, one a phase: the segment being read and the one the sorter writes after it into the
+  // places of runs already read.
+  logic [1:0][1:0]                 seg_loaded;
+  logic [1:0][1:0][WAY_BITS-1:0]   seg_last_run;
+  logic [1:0][1:0][LANE_BITS-1:0]  seg_last_word;
+  logic [1:0][1:0][WAYS-1:0]       seg_done;
+  logic [1:0][1:0][WAYS-1:0]       seg_done_set;
+  logic [1:0]                      newest;
   logic [1:0]                      next_tag;
-  logic [1:0][WAYS-1:0]            head_done;
-  logic [1:0][WAYS-1:0]            head_done_set;
-  logic [1:0][WAYS-1:0]            run_done;
-  logic [1:0][WAYS-1:0]            run_done_set;
-  logic [1:0]                      release_now;
+  logic [3:0][WAY_BITS-1:0]        tag_runs;
   logic                            info_spare;
-
-  for (genvar b = 0; b < 2; b++) begin : g_buffer
-    assign release_now[b] = loaded[b] && (&head_done[b]) && (&run_done[b]) && info_spare;
-  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      loaded <= '0;
-      loaded_phase <= '0;
-      last_run <= '0;
-      last_word <= '0;
+      seg_loaded <= '0;
+      seg_last_run <= '0;
+      seg_last_word <= '0;
+      seg_done <= '0;
+      newest <= 2'b11;
       next_tag <= '0;
-      head_done <= '0;
-      run_done <= '0;
-      run_release <= '0;
+      tag_runs <= '0;
     end else begin
       for (int b = 0; b < 2; b++) begin
-        run_release[b] <= release_now[b];
-        if (start_q[b]) begin
-          loaded[b] <= 1'b1;
-          loaded_phase[b] <= next_tag[1];
-          last_run[b] <= WAY_BITS'((count_q[b] - 8'd1) >> LANE_BITS);
-          last_word[b] <= LANE_BITS'(count_q[b] - 8'd1);
-        end else if (release_now[b]) begin
-          loaded[b] <= 1'b0;
+        for (int p = 0; p < 2; p++) begin
+          if (start_q[b] && (newest[b] != 1'(p))) begin
+            seg_loaded[b][p] <= 1'b1;
+            seg_last_run[b][p] <= WAY_BITS'((count_q[b] - 8'd1) >> LANE_BITS);
+            seg_last_word[b][p] <= LANE_BITS'(count_q[b] - 8'd1);
+            seg_done[b][p] <= '0;
+          end else begin
+            if (&(seg_done[b][p] | seg_done_set[b][p])) begin
+              seg_loaded[b][p] <= 1'b0;
+            end
+            seg_done[b][p] <= seg_done[b][p] | seg_done_set[b][p];
+          end
         end
-        if (release_now[b]) begin
-          head_done[b] <= '0;
-          run_done[b] <= '0;
-        end else begin
-          head_done[b] <= head_done[b] | head_done_set[b];
-          run_done[b] <= run_done[b] | run_done_set[b];
+        if (start_q[b]) begin
+          newest[b] <= !newest[b];
+          tag_runs[next_tag] <= WAY_BITS'((count_q[b] - 8'd1) >> LANE_BITS);
         end
       end
       if (|start_q) begin
@@ -119,156 +125,113 @@ module p2l_merge
     end
   end
 
-  // LEAF READ POINTERS
-  // The head pointer reads word 0 of each run into the head register, the run pointer reads the
-  // rest into the queue. Both follow the segments in order and skip a segment that has no such run.
-  logic [WAYS-1:0]                 head_request;
-  logic [WAYS-1:0]                 head_port;
-  logic [WAYS-1:0]                 head_single;
-  logic [WAYS-1:0]                 run_request;
-  logic [WAYS-1:0]                 run_port;
-  logic [WAYS-1:0]                 run_at_last;
-  logic [WAYS-1:0]                 run_ahead;
-  logic [WAYS-1:0][RESERVE_BITS-1:0] run_reserved;
-  logic [WAYS-1:0]                 leaf_at_head;
-  logic [WAYS-1:0][LANE_BITS-1:0]  run_offset;
-  logic [1:0][WAYS-1:0]            head_grant;
-  logic [1:0][WAYS-1:0]            run_grant;
-  logic [WAYS-1:0]                 head_taken;
-  logic [WAYS-1:0]                 queue_taken;
-  logic [WAYS-1:0]                 last_taken;
+  // A segment opens a buffer once the segment two back in it is read and two places of the segment
+  // information queue are free
+  for (genvar b = 0; b < 2; b++) begin : g_open
+    assign run_open[b] = !seg_loaded[b][!newest[b]] && info_spare;
+  end
 
-  for (genvar j = 0; j < WAYS; j++) begin : g_pointer
-    logic [1:0]            head_tag;
-    logic                  head_busy;
-    logic                  head_here;
-    logic                  head_active;
-    logic                  head_granted;
-    logic [1:0]            run_tag;
-    logic                  run_here;
-    logic                  run_active;
-    logic                  run_granted;
-    logic                  run_empty;
-    logic [LANE_BITS-1:0]  head_final;
-    logic [LANE_BITS-1:0]  run_final;
-    logic [RESERVE_BITS-1:0] reserved;
-    logic [RESERVE_BITS-1:0] ends_queued;
+  // RUN PLACES
+  // The sorter puts each run in a free place of its buffer (eight words) and sends the place with the
+  // run's first word. The place is kept for each run of the two segments of a buffer, and a lane reads
+  // a word a cycle after the word count shows it, once its place is kept.
+  logic [1:0][1:0][WAYS-1:0][WAY_BITS-1:0] place_of;
 
-    if (j == 0) begin : g_first
-      assign head_active = 1'b1;
-      assign run_active = 1'b1;
-    end else begin : g_next
-      assign head_active = last_run[head_tag[0]] >= WAY_BITS'(j);
-      assign run_active = last_run[run_tag[0]] >= WAY_BITS'(j);
-    end
-
-    assign head_here = loaded[head_tag[0]] && (loaded_phase[head_tag[0]] == head_tag[1]);
-    assign head_final = (WAY_BITS'(j) == last_run[head_tag[0]]) ? last_word[head_tag[0]] : LANE_BITS'(SORT_LANES - 1);
-    assign head_single[j] = head_final == '0;
-    assign head_port[j] = head_tag[0];
-    assign head_granted = head_grant[0][j] || head_grant[1][j];
-    assign head_request[j] = head_here && head_active && !head_busy
-                          && (written_q[head_tag[0]] > {1'b0, WAY_BITS'(j), LANE_BITS'(0)});
-
-    assign run_here = loaded[run_tag[0]] && (loaded_phase[run_tag[0]] == run_tag[1]);
-    assign run_final = (WAY_BITS'(j) == last_run[run_tag[0]]) ? last_word[run_tag[0]] : LANE_BITS'(SORT_LANES - 1);
-    assign run_empty = !run_active || (run_final == '0);
-    assign run_at_last[j] = run_offset[j] == run_final;
-    assign run_port[j] = run_tag[0];
-    assign run_granted = run_grant[0][j] || run_grant[1][j];
-    assign run_request[j] = run_here && !run_empty && (reserved < RESERVE_BITS'(QUEUE_DEPTH))
-                            && (written_q[run_tag[0]] > {1'b0, WAY_BITS'(j), run_offset[j]});
-
-    always_ff @(posedge clk) begin
-      if (rst) begin
-        head_tag <= '0;
-        head_busy <= 1'b0;
-        run_tag <= '0;
-        run_offset[j] <= LANE_BITS'(1);
-        reserved <= '0;
-        ends_queued <= '0;
-      end else begin
-        if (head_granted || (head_here && !head_active)) begin
-          head_tag <= head_tag + 2'd1;
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      place_of <= '0;
+    end else begin
+      for (int b = 0; b < 2; b++) begin
+        if ((written_q[b] != '0) && (LANE_BITS'(written_q[b] - 8'd1) == '0)) begin
+          place_of[b][start_q[b] ? !newest[b] : newest[b]][WAY_BITS'((written_q[b] - 8'd1) >> LANE_BITS)] <= place_q[b];
         end
-        if (head_granted) begin
-          head_busy <= 1'b1;
-        end else if (head_taken[j]) begin
-          head_busy <= 1'b0;
-        end
-        if (run_granted && run_at_last[j]) begin
-          run_offset[j] <= LANE_BITS'(1);
-          run_tag <= run_tag + 2'd1;
-        end else if (run_granted) begin
-          run_offset[j] <= run_offset[j] + LANE_BITS'(1);
-        end else if (run_here && run_empty) begin
-          run_tag <= run_tag + 2'd1;
-        end
-        reserved <= reserved + RESERVE_BITS'(run_granted) - RESERVE_BITS'(queue_taken[j]);
-        ends_queued <= ends_queued + RESERVE_BITS'(run_granted && run_at_last[j])
-                       - RESERVE_BITS'(queue_taken[j] && last_taken[j]);
       end
     end
+  end
 
-    // Words in the queue that end a run: any read now is for a later run than the one being sent
-    assign run_ahead[j] = ends_queued != '0;
-    assign run_reserved[j] = reserved;
+  // LANE READ POINTERS
+  // Leaf j has one lane a run buffer. Lane b reads run j of the segment in buffer b, word by word, into
+  // its own queue, and then waits for the segment two ahead, which the next phase of buffer b holds. The
+  // next segment's lane so fills while the current one drains from the other buffer.
+  logic [1:0][WAYS-1:0]                     lane_request;
+  logic [1:0][WAYS-1:0]                     lane_grant;
+  logic [1:0][WAYS-1:0]                     lane_at_last;
+  logic [1:0][WAYS-1:0][LANE_BITS-1:0]      lane_offset;
+  logic [1:0][WAYS-1:0][RESERVE_BITS-1:0]   lane_reserved;
+  logic [1:0][WAYS-1:0]                     lane_taken;
+  logic [1:0][WAYS-1:0]                     lane_phase;
 
-    for (genvar b = 0; b < 2; b++) begin : g_done
-      assign head_done_set[b][j] = (head_tag[0] == 1'(b)) && head_here && (head_granted || !head_active);
-      assign run_done_set[b][j] = (run_tag[0] == 1'(b)) && run_here && ((run_granted && run_at_last[j]) || run_empty);
+  for (genvar b = 0; b < 2; b++) begin : g_lane_pointer
+    for (genvar j = 0; j < WAYS; j++) begin : g_leaf
+      logic                    phase;
+      logic                    here;
+      logic                    active;
+      logic [LANE_BITS-1:0]    final_word;
+      logic [RESERVE_BITS-1:0] reserved;
+
+      if (j == 0) begin : g_first
+        assign active = 1'b1;
+      end else begin : g_next
+        assign active = seg_last_run[b][phase] >= WAY_BITS'(j);
+      end
+
+      // A lane that skips a segment comes back to the phase of the one it has read, which may still be
+      // loaded for other lanes: its own done mark keeps it from reading that segment again
+      assign here = seg_loaded[b][phase] && !seg_done[b][phase][j];
+      assign final_word = (WAY_BITS'(j) == seg_last_run[b][phase]) ? seg_last_word[b][phase] : LANE_BITS'(SORT_LANES - 1);
+      assign lane_at_last[b][j] = lane_offset[b][j] == final_word;
+      assign lane_reserved[b][j] = reserved;
+      // The segment opened last in a buffer may still be being written, the one before it is whole
+      assign lane_request[b][j] = here && active && (reserved < RESERVE_BITS'(QUEUE_DEPTH))
+                                  && ((phase != newest[b]) || (written_d[b] > {1'b0, WAY_BITS'(j), lane_offset[b][j]}));
+      assign lane_phase[b][j] = phase;
+      for (genvar p = 0; p < 2; p++) begin : g_done
+        assign seg_done_set[b][p][j] = (phase == 1'(p)) && here && ((lane_grant[b][j] && lane_at_last[b][j]) || !active);
+      end
+
+      always_ff @(posedge clk) begin
+        if (rst) begin
+          phase <= 1'b0;
+          lane_offset[b][j] <= '0;
+          reserved <= '0;
+        end else begin
+          if (lane_grant[b][j] && lane_at_last[b][j]) begin
+            lane_offset[b][j] <= '0;
+            phase <= !phase;
+          end else if (lane_grant[b][j]) begin
+            lane_offset[b][j] <= lane_offset[b][j] + LANE_BITS'(1);
+          end else if (here && !active) begin
+            phase <= !phase;
+          end
+          reserved <= reserved + RESERVE_BITS'(lane_grant[b][j]) - RESERVE_BITS'(lane_taken[b][j]);
+        end
+      end
     end
   end
 
   // READ PORTS
-  // Head reads go first, so that the last run's head is never held behind other leaves. The
-  // address is decided in the cycle of the request, which keeps the refill loop at three cycles.
+  // Each port reads for the lane holding the fewest words, then for the highest leaf, whose run is
+  // written last. The address is decided in the cycle of the request: a word taken from a lane is
+  // replaced three cycles later, so a queue of four words keeps one word a cycle flowing from one lane
+  // with one read a run lost to other lanes.
   logic [1:0]                      data_valid;
-  logic [1:0]                      data_head;
   logic [1:0][WAY_BITS-1:0]        data_leaf;
   logic [1:0]                      data_last;
-  logic [1:0][WAY_BITS-1:0]        data_runs;
 
   for (genvar b = 0; b < 2; b++) begin : g_port
-    logic [WAYS-1:0]       head_candidate;
-    logic [WAYS-1:0]       run_candidate;
-    logic                  any_head;
+    logic [WAYS-1:0]       class_candidate;
+    logic [WAYS-1:0]       reversed_candidate;
+    logic [WAYS-1:0]       reversed_grant;
     logic [6:0]            address;
     logic [WAY_BITS-1:0]   index;
     logic                  last;
 
-    assign head_candidate = head_request & (b == 1 ? head_port : ~head_port);
-    assign run_candidate = run_request & (b == 1 ? run_port : ~run_port);
-    assign any_head = |head_candidate;
-    assign head_grant[b] = head_candidate & (~head_candidate + WAYS'(1));
-
-    // Run reads by class. A leaf whose head has been taken goes before one still waiting to start,
-    // and a read for a later run than the one the leaf is sending goes last. Within a class the leaf
-    // holding the fewest words goes first, then the highest leaf, whose run is written last.
-    logic [WAYS-1:0] demand_candidate;
-    logic [WAYS-1:0] waiting_candidate;
-    logic [WAYS-1:0] class_candidate;
-    logic [WAYS-1:0] reversed_candidate;
-    logic [WAYS-1:0] reversed_grant;
-
-    assign demand_candidate = run_candidate & ~run_ahead & ~leaf_at_head;
-    assign waiting_candidate = run_candidate & ~run_ahead & leaf_at_head;
-
     always_comb begin
-      class_candidate = run_candidate;
+      class_candidate = lane_request[b];
       for (int level = QUEUE_DEPTH - 1; level >= 0; level--) begin
         logic [WAYS-1:0] at_level;
         for (int j = 0; j < WAYS; j++) begin
-          at_level[j] = waiting_candidate[j] && (run_reserved[j] == RESERVE_BITS'(level));
-        end
-        if (|at_level) begin
-          class_candidate = at_level;
-        end
-      end
-      for (int level = QUEUE_DEPTH - 1; level >= 0; level--) begin
-        logic [WAYS-1:0] at_level;
-        for (int j = 0; j < WAYS; j++) begin
-          at_level[j] = demand_candidate[j] && (run_reserved[j] == RESERVE_BITS'(level));
+          at_level[j] = lane_request[b][j] && (lane_reserved[b][j] == RESERVE_BITS'(level));
         end
         if (|at_level) begin
           class_candidate = at_level;
@@ -278,42 +241,38 @@ module p2l_merge
 
     assign reversed_candidate = {<<{class_candidate}};
     assign reversed_grant = reversed_candidate & (~reversed_candidate + WAYS'(1));
-    assign run_grant[b] = any_head ? '0 : {<<{reversed_grant}};
+    assign lane_grant[b] = {<<{reversed_grant}};
 
     always_comb begin
       address = '0;
       index = '0;
       last = 1'b0;
       for (int j = 0; j < WAYS; j++) begin
-        if (head_grant[b][j]) begin
-          address = address | {WAY_BITS'(j), LANE_BITS'(0)};
+        if (lane_grant[b][j]) begin
+          address = address | {place_of[b][lane_phase[b][j]][j], lane_offset[b][j]};
           index = index | WAY_BITS'(j);
-          last = last | head_single[j];
-        end
-        if (run_grant[b][j]) begin
-          address = address | {WAY_BITS'(j), run_offset[j]};
-          index = index | WAY_BITS'(j);
-          last = last | run_at_last[j];
+          last = last | lane_at_last[b][j];
         end
       end
     end
 
-    assign run_read_enable[b] = any_head || (|run_candidate);
+    assign run_read_enable[b] = |lane_request[b];
     assign run_read_address[b] = address;
 
+    // The read of a run's last word frees its place for the sorter
     always_ff @(posedge clk) begin
       if (rst) begin
         data_valid[b] <= 1'b0;
+        run_read[b] <= '0;
       end else begin
         data_valid[b] <= run_read_enable[b];
+        run_read[b] <= (|lane_grant[b]) && last ? (WAYS'(1) << address[6:LANE_BITS]) : '0;
       end
     end
 
     always_ff @(posedge clk) begin
-      data_head[b] <= any_head;
       data_leaf[b] <= index;
       data_last[b] <= last;
-      data_runs[b] <= last_run[b];
     end
   end
 
@@ -328,86 +287,61 @@ module p2l_merge
   logic                            out_room;
 
   for (genvar j = 0; j < WAYS; j++) begin : g_leaf
-    logic                    head_push;
-    logic                    queue_push;
-    logic                    head_from_one;
-    logic                    queue_from_one;
-    logic [TOKEN_BITS-1:0]   head_data;
-    logic [TOKEN_BITS-1:0]   queue_data;
-    logic                    head_full;
-    logic [TOKEN_BITS-1:0]   head_token;
-    logic                    head_gated_clk;
-    logic                    fifo_valid;
-    logic [TOKEN_BITS-1:0]   fifo_token;
-    logic                    fifo_room;
-    logic                    at_head;
+    logic [1:0]                    lane_valid;
+    logic [1:0][LANE_WORD_BITS-1:0] lane_token;
+    logic [1:0]                    lane_room;
+    logic [1:0]                    sending;
+    logic                          started;
+    logic                          active;
 
-    assign head_from_one = data_valid[1] && data_head[1] && (data_leaf[1] == WAY_BITS'(j));
-    assign queue_from_one = data_valid[1] && !data_head[1] && (data_leaf[1] == WAY_BITS'(j));
-    assign head_push = head_from_one || (data_valid[0] && data_head[0] && (data_leaf[0] == WAY_BITS'(j)));
-    assign queue_push = queue_from_one || (data_valid[0] && !data_head[0] && (data_leaf[0] == WAY_BITS'(j)));
-    assign head_data = head_from_one ? {data_runs[1], data_last[1], run_read_data[1]}
-                                     : {data_runs[0], data_last[0], run_read_data[0]};
-    assign queue_data = queue_from_one ? {data_runs[1], data_last[1], run_read_data[1]}
-                                       : {data_runs[0], data_last[0], run_read_data[0]};
+    for (genvar b = 0; b < 2; b++) begin : g_lane
+      logic push;
 
-    // HEAD REGISTER
+      assign push = data_valid[b] && (data_leaf[b] == WAY_BITS'(j));
+
+      p2l_merge_fifo #(
+        .WIDTH (LANE_WORD_BITS),
+        .DEPTH (QUEUE_DEPTH)
+      ) u_queue (
+        .clk        (clk),
+        .rst        (rst),
+        .scan_en    (scan_en),
+        .push       (push),
+        .push_data  ({data_last[b], run_read_data[b]}),
+        .pop        (lane_taken[b][j]),
+        .head_valid (lane_valid[b]),
+        .head_data  (lane_token[b]),
+        .room       (lane_room[b])
+      );
+
+      assign lane_taken[b][j] = queue_pop[WAYS+j] && (sending[0] == 1'(b));
+
+      a_lane_room : assert property (@(posedge clk) disable iff (rst !== 1'b0) push |-> lane_room[b] || lane_taken[b][j]);
+    end
+
+    // The leaf sends segment by segment: `sending` is the tag of its next segment, skipped where the
+    // segment has no run j. Tag t is reused four segments later, and at most three are open.
+    if (j == 0) begin : g_first
+      assign active = 1'b1;
+    end else begin : g_next
+      assign active = tag_runs[sending] >= WAY_BITS'(j);
+    end
+
+    assign started = sending != next_tag;
+
     always_ff @(posedge clk) begin
       if (rst) begin
-        head_full <= 1'b0;
-      end else if (head_push) begin
-        head_full <= 1'b1;
-      end else if (head_taken[j]) begin
-        head_full <= 1'b0;
+        sending <= '0;
+      end else if ((queue_pop[WAYS+j] && queue_token[WAYS+j][64]) || (started && !active)) begin
+        sending <= sending + 2'd1;
       end
     end
 
-    p2l_clock_gate u_head_gate (
-      .clk         (clk),
-      .enable      (head_push),
-      .test_enable (scan_en),
-      .gated_clk   (head_gated_clk)
-    );
+    assign queue_valid[WAYS+j] = started && active && lane_valid[sending[0]];
+    // A token carries its run's last flag and its segment's last run index, kept by segment tag
+    assign queue_token[WAYS+j] = {tag_runs[sending], lane_token[sending[0]]};
 
-    always_ff @(posedge head_gated_clk) begin
-      head_token <= head_data;
-    end
-
-    // QUEUE
-    p2l_merge_fifo #(
-      .WIDTH (TOKEN_BITS),
-      .DEPTH (QUEUE_DEPTH)
-    ) u_queue (
-      .clk        (clk),
-      .rst        (rst),
-      .scan_en    (scan_en),
-      .push       (queue_push),
-      .push_data  (queue_data),
-      .pop        (queue_taken[j]),
-      .head_valid (fifo_valid),
-      .head_data  (fifo_token),
-      .room       (fifo_room)
-    );
-
-    // The head register is offered at the start of each run, the queue until the run's last word
-    always_ff @(posedge clk) begin
-      if (rst) begin
-        at_head <= 1'b1;
-      end else if (queue_pop[WAYS+j]) begin
-        at_head <= queue_token[WAYS+j][64];
-      end
-    end
-
-    assign queue_valid[WAYS+j] = at_head ? head_full : fifo_valid;
-    assign leaf_at_head[j] = at_head;
-
-    assign queue_token[WAYS+j] = at_head ? head_token : fifo_token;
-    assign head_taken[j] = queue_pop[WAYS+j] && at_head;
-    assign last_taken[j] = queue_token[WAYS+j][64];
-    assign queue_taken[j] = queue_pop[WAYS+j] && !at_head;
-
-    a_head_free : assert property (@(posedge clk) disable iff (rst !== 1'b0) head_push |-> !head_full);
-    a_queue_room : assert property (@(posedge clk) disable iff (rst !== 1'b0) queue_push |-> fifo_room || queue_taken[j]);
+    a_pop_valid : assert property (@(posedge clk) disable iff (rst !== 1'b0) queue_pop[WAYS+j] |-> queue_valid[WAYS+j]);
   end
 
   // TREE
@@ -432,7 +366,32 @@ module p2l_merge
     );
   end
 
-  assign node_room[1] = out_room;
+  // START HOLD
+  // A segment's first word leaves the root no earlier than its record count plus START_MARGIN cycles
+  // after its run_start is seen, once the sorter has written it all, so that the start-up delay of a
+  // full segment is the same for every segment (specification, Steady state)
+  logic                    first_pending;
+  logic [INFO_BITS-1:0]    info_head;
+  logic [3:0][7:0]         start_age;
+  logic [1:0]              out_tag;
+  logic                    hold_open;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      start_age <= '0;
+    end else begin
+      for (int t = 0; t < 4; t++) begin
+        if ((|start_q) && (next_tag == 2'(t))) begin
+          start_age[t] <= '0;
+        end else if (start_age[t] != 8'hff) begin
+          start_age[t] <= start_age[t] + 8'd1;
+        end
+      end
+    end
+  end
+
+  assign hold_open = !first_pending || ({1'b0, start_age[out_tag]} >= ({1'b0, info_head[7:0]} + 9'(START_MARGIN)));
+  assign node_room[1] = out_room && hold_open;
 
   for (genvar n = 1; n < WAYS; n++) begin : g_node
     p2l_merge_node #(
@@ -455,13 +414,11 @@ module p2l_merge
 
   // SEGMENT INFORMATION
   logic                    info_valid;
-  logic [INFO_BITS-1:0]    info_head;
   logic                    info_push;
   logic [INFO_BITS-1:0]    info_data;
   logic                    info_pop;
   logic [INFO_DEPTH-1:0]   info_filled;
   logic                    out_push;
-  logic                    first_pending;
   logic                    info_room;
 
   assign info_push = |start_q;
@@ -505,8 +462,10 @@ module p2l_merge
   always_ff @(posedge clk) begin
     if (rst) begin
       first_pending <= 1'b1;
+      out_tag <= '0;
     end else if (out_push) begin
       first_pending <= node_token[1][64];
+      out_tag <= out_tag + 2'(info_pop);
     end
   end
 
@@ -539,7 +498,5 @@ module p2l_merge
   assert property (@(posedge clk) disable iff (rst !== 1'b0) start_q[0] |-> !next_tag[0]);
   assert property (@(posedge clk) disable iff (rst !== 1'b0) info_push |-> !info_filled[INFO_DEPTH-1]);
   assert property (@(posedge clk) disable iff (rst !== 1'b0) out_push |-> info_valid);
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) !(data_valid[0] && data_valid[1] && (data_leaf[0] == data_leaf[1])
-                                                         && (data_head[0] == data_head[1])));
 
 endmodule

@@ -19,7 +19,9 @@ module p2l_sorter
   output logic [1:0][7:0]        run_count,
   output logic [1:0][24:0]       run_segment,
   output logic [1:0][7:0]        run_written,
-  input  logic [1:0]             run_release,
+  output logic [1:0][SLOT_BITS-$clog2(SORT_LANES)-1:0] run_place,
+  input  logic [1:0]             run_open,
+  input  logic [1:0][SEGMENT_RECORDS/SORT_LANES-1:0] run_read,
   output logic [1:0]             count_victim,
   output logic                   count_crc_error,
   output logic                   count_bad_frame
@@ -389,15 +391,37 @@ module p2l_sorter
   logic                          write_finish;
   logic                          write_take;
   logic                          write_target;
-  logic [1:0]                    buffer_free;
-  logic [1:0]                    release_q;
+  logic [2:0]                    settle;
+  logic [1:0][(1<<GROUP_BITS)-1:0] occupied;
+  logic [GROUP_BITS-1:0]         write_place;
+  logic [GROUP_BITS-1:0]         pick_place;
+  logic                          any_free;
+  logic [GROUP_BITS-1:0]         place_now;
+
+  // A group goes into the lowest place (eight words) of its buffer that holds no unread run. The tree
+  // is told the place with the group's words, and tells back when the last word of a place is read.
+  always_comb begin
+    pick_place = '0;
+    any_free = 1'b0;
+    for (int r = (1 << GROUP_BITS) - 1; r >= 0; r--) begin
+      if (!occupied[write_target][r]) begin
+        pick_place = GROUP_BITS'(r);
+        any_free = 1'b1;
+      end
+    end
+  end
+
+  assign place_now = (write_position == '0) ? pick_place : write_place;
   logic                          lane_gated_clk;
   logic                          side_gated_clk;
 
   // The first word of a group with index 0 opens a segment in the other buffer
   assign write_opens = (write_group == '0) && (write_position == '0);
   assign write_target = write_opens ? !write_buffer : write_buffer;
-  assign write_go = write_valid && (!write_opens || buffer_free[write_target]);
+  // A group starts once a place of its buffer is free. No segment opens until the tree has seen the
+  // last opening, so that its count of open segments is whole.
+  assign write_go = write_valid && ((write_position != '0)
+                                    || (any_free && (!write_opens || (run_open[write_target] && (settle == '0)))));
   assign write_finish = write_go && (write_position == write_final);
   assign write_take = sorted_valid && (!write_valid || write_finish);
   assign advance = !sorted_valid || !write_valid || write_finish;
@@ -447,17 +471,22 @@ module p2l_sorter
   // BUFFER OWNERSHIP
   always_ff @(posedge clk) begin
     if (rst) begin
-      release_q <= '0;
-      buffer_free <= 2'b11;
+      settle <= '0;
+      occupied <= '0;
+      write_place <= '0;
       write_buffer <= 1'b1;
     end else begin
-      release_q <= run_release;
+      if (write_go && (write_position == '0)) begin
+        write_place <= pick_place;
+      end
+      if (write_go && write_opens) begin
+        settle <= 3'd5;
+      end else if (settle != '0) begin
+        settle <= settle - 3'd1;
+      end
       for (int b = 0; b < 2; b++) begin
-        if (write_go && write_opens && (write_target == 1'(b))) begin
-          buffer_free[b] <= 1'b0;
-        end else if (release_q[b]) begin
-          buffer_free[b] <= 1'b1;
-        end
+        occupied[b] <= (occupied[b] & ~run_read[b])
+                       | (((1 << GROUP_BITS))'(write_go && (write_position == '0) && (write_target == 1'(b))) << pick_place);
       end
       if (write_go && write_opens) begin
         write_buffer <= !write_buffer;
@@ -476,6 +505,7 @@ module p2l_sorter
       ram_write_enable <= '0;
       run_start <= '0;
       run_written <= '0;
+      run_place <= '0;
       run_count <= '0;
       run_segment <= '0;
     end else begin
@@ -484,6 +514,7 @@ module p2l_sorter
         run_start[b] <= write_go && write_opens && (write_target == 1'(b));
         if (write_go && (write_target == 1'(b))) begin
           run_written[b] <= write_opens ? 8'd1 : run_written[b] + 8'd1;
+          run_place[b] <= place_now;
         end
         if (write_go && write_opens && (write_target == 1'(b))) begin
           run_count[b] <= write_count;
@@ -501,7 +532,7 @@ module p2l_sorter
   );
 
   always_ff @(posedge ram_gated_clk) begin
-    ram_write_address <= {write_group, write_position};
+    ram_write_address <= {place_now, write_position};
     ram_write_data <= write_lane[0];
   end
 
@@ -532,7 +563,8 @@ module p2l_sorter
   );
 
   // ASSERTIONS
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) write_go && write_opens |-> buffer_free[write_target]);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) write_go && (write_position == '0) |-> !occupied[write_target][pick_place]);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) (run_read[0] & ~occupied[0]) == '0 && (run_read[1] & ~occupied[1]) == '0);
   assert property (@(posedge clk) disable iff (rst !== 1'b0) port_beat |-> beat_count != 3'(BEAT_DEPTH));
 
 endmodule

@@ -71,7 +71,9 @@ module merge_tree_tb;
   logic [1:0][7:0]  run_count;
   logic [1:0][24:0] run_segment;
   logic [1:0][7:0]  run_written;
-  logic [1:0]       run_release;
+  logic [1:0][15:0] run_read;
+  logic [1:0]       run_open;
+  logic [1:0][3:0]  run_place;
   logic [1:0]       count_victim;
   logic             count_crc_error;
   logic             count_bad_frame;
@@ -102,7 +104,9 @@ module merge_tree_tb;
     .run_count        (run_count),
     .run_segment      (run_segment),
     .run_written      (run_written),
-    .run_release      (run_release),
+    .run_place         (run_place),
+    .run_open         (run_open),
+    .run_read         (run_read),
     .count_victim     (count_victim),
     .count_crc_error  (count_crc_error),
     .count_bad_frame  (count_bad_frame)
@@ -121,7 +125,9 @@ module merge_tree_tb;
     .run_count        (run_count),
     .run_segment      (run_segment),
     .run_written      (run_written),
-    .run_release      (run_release),
+    .run_place         (run_place),
+    .run_open         (run_open),
+    .run_read         (run_read),
     .out_valid        (out_valid),
     .out_ready        (out_ready),
     .out_word         (out_word),
