@@ -900,16 +900,20 @@ update's ECO, therefore move neither pins nor macros.
 
 * At 52% starting utilization the core takes the area of the standard cells,
   of the scan flops that replace the plain flops and of the 11 macros, divided
-  by 0.52. The floorplan stage measures them on the netlist of R11 as 9,943.2,
-  1,582.2 and 6,413.8 um2, so the core is C = 34,498.5 um2.
+  by 0.52. The floorplan stage measures them on the netlist of release 1.1
+  (run R16, the tree with two lanes a leaf) as 11,490.0, 1,912.7 and
+  6,413.8 um2, so the core is C = 38,108.7 um2.
 * The die adds a margin of 2.16 um (8 rows) on every side and is 1.6:1, width
   to height. With core area C, margin m and aspect a the core height h solves
-  a h^2 + 2m(a - 1) h - C = 0, which gives 146.03 um, rounded down to 540 rows
-  of 0.27 um (145.800 um). The core width is C / h rounded up to the site of
-  0.054 um, 4,382 sites (236.628 um).
+  a h^2 + 2m(a - 1) h - C = 0, which gives 153.52 um, rounded down to 568 rows
+  of 0.27 um (153.360 um). The core width is C / h rounded up to the site of
+  0.054 um, 4,602 sites (248.508 um).
 
-The die of release 1.1 is therefore 240.948 x 150.120 um, 36,171.1 um2
-(1.605:1), and the locked goal is at most 42,400 um2. Release 1.0 had
+The die of release 1.1 is therefore 252.828 x 157.680 um, 39,865.9 um2
+(1.603:1), and the locked goal is at most 42,400 um2. A first outline of
+240.948 x 150.120 um, derived from the netlist of R11 (the tree with one queue
+a leaf), was given up with that tree before the release was laid out: the
+netlist of R16 filled it to 57.9% at the floorplan. Release 1.0 had
 260.442 x 162.540 um (42,332.2 um2) from R7's netlist. The floorplan check
 compares the outline with these figures and measures utilization against the
 52% start. The floorplan, pins, macros and power grid follow from the same

@@ -96,9 +96,9 @@ proc check_supply_pins {} {
 set site asap7sc7p5t
 set core_utilization 0.52                   ;# at the freeze, the outline's start
 set core_margin 2.16                       ;# core to die edge, 8 rows and 40 sites
-# Outline frozen at the release 1.1 freeze, from 52% of the core at 1.6:1: 4,382 sites by 540 rows
-set core_width 236.628
-set core_height 145.800
+# Outline frozen at the release 1.1 freeze, from 52% of the core at 1.6:1: 4,602 sites by 568 rows
+set core_width 248.508
+set core_height 153.360
 set macro_grid_x 0.432                     ;# common step of sites and M5 tracks
 set macro_grid_y 2.16                      ;# common step of rows and M4 tracks, so macro pins sit on tracks
 set macro_halo 1.08                        ;# rows kept free around every macro
