@@ -11,7 +11,10 @@ RV-1 to RV-4 came from a review of the signed-off design (R7), and RV-5 to
 RV-10 from the review of the RV-1 format change, made from the specification
 and the change alone before the RTL. RV-11 to RV-14 came the same way from the
 review of the merge tree of release 1.1, and RV-15 to RV-18 from a review of
-release 1.0.
+release 1.0. RV-19 to RV-34 came from a review, from the specification and the
+change alone, of the second merge tree of release 1.1 (two lanes a leaf, free
+run places, start hold); it was made after that RTL was first written, and
+RV-21 had been found by the testbench the same day.
 
 The last column names what checks each fix: testbench runs by their ``+test=``
 argument, switches of the Murphi models (``model/protocol.m`` and
@@ -311,15 +314,16 @@ is in and its checks pass.
        the same cycles, with lowest leaf first run 15 waits 3 cycles, and the
        claim of 127 cycles for every segment whatever the keys fails.
      - medium
-     - In the design and the specification. Run reads are served by class
-       (head taken, head waiting, later run) and fewest words first, then the
-       highest leaf. Reversed keys now hold 130 cycles. Keys with all 8
-       smallest in one run, and a change of pattern every segment, still lose
-       cycles at some boundaries. Queues of 3 to 10 places and six orders of
-       service were tried and none holds every segment at 128.
-     - ``make merge-test`` (fails on ``smallest`` and ``mixed``), ``workload``
-       (GC 128), ``runs/r11_merge_tree.rst``
-     - open
+     - In the design and the specification. A first tree (one queue a leaf,
+       R11) still lost cycles with all 8 smallest keys in one run and with a
+       new pattern every segment. The built tree has a lane of four words a
+       buffer in each leaf, lets the sorter write a run into any place already
+       read, and holds each segment's first word for its record count plus 6
+       cycles: every full segment takes 128 cycles with a start-up delay of
+       137.
+     - ``make merge-test`` (all six patterns, seeds 1 to 5), ``workload``
+       (GC 128), ``runs/r16_merge_tree_places.rst``
+     - closed
    * - RV-13
      - A segment of 121 records has a run 15 of one word. A run pointer that
        reads words 1 to 7 waits for word 121, which is never written, and the
@@ -381,4 +385,146 @@ is in and its checks pass.
        and ``GAP_WHILE_GAP_COMING``. ``ACK_WAITS_ON_RSP`` now needs one hazard
        entry to deadlock (DR-13), since no separate marker fills ``rl``.
      - ``make model`` (all 15 switches bring back their counterexample)
+     - closed
+   * - RV-19
+     - The opening rule names "the segment two back in that buffer", and the
+       same words are used for the segment whose runs free the places; read as
+       segment n-2 of the one opening, no place is ever reused early.
+     - low
+     - In the specification: a segment opens a buffer once the segment last
+       held in the same buffer and phase (four back) is read; places are freed
+       run by run by the segment two back.
+     - ``make merge-test`` (the sorter is never held: 128 cycles a segment)
+     - closed
+   * - RV-20
+     - Back-to-back segments of one record: an opening decided before the tree
+       has counted the previous one lets a fifth segment open, two segments
+       share a 2-bit tag and the segment queue overflows.
+     - high
+     - In the design. After any opening the sorter opens no segment for 5
+       cycles, until the tree's count of open segments (at most three, the
+       segment queue popped with each segment's last word) includes it.
+     - ``dr1_short`` (failed with a hang before the fix), the tree's assertion
+       on the segment queue
+     - closed
+   * - RV-21
+     - A lane that skips a segment without its run comes back to the phase of
+       the segment it has just read, which other lanes may still be reading,
+       and reads its run a second time.
+     - high
+     - In the design. A lane reads a segment only while its own done mark for
+       that segment is clear.
+     - ``dr1_short`` (sent records out of order before the fix)
+     - closed
+   * - RV-22
+     - The writer may now wait at any run for a free place, and the sorter's
+       stages must hold their words meanwhile.
+     - medium
+     - As built: the writer's wait holds the network and the stages behind it,
+       as the wait for a buffer did before. No free place is missing in steady
+       state.
+     - ``make merge-test`` order and count checks, ``backpressure``, ``random``
+     - closed
+   * - RV-23
+     - Fewest words first lets lanes of the next segment win the port from
+       lanes feeding the current one; the port's request, choice and place
+       look-up are one combinational path to the macro's address pins.
+     - medium
+     - None in the design. The test measures 128 cycles a segment for every
+       pattern; the path to the address pins is timed by sign-off.
+     - ``make merge-test``, sign-off ``slack`` (R17)
+     - closed
+   * - RV-24
+     - A fixed hold of 134 cycles on every segment makes a stream of short
+       segments slow and breaks the start of a one-record segment.
+     - medium
+     - In the design: the hold is the segment's record count plus 6 cycles (7
+       for one record). A fixed hold failed ``dr7_crossing``, which expects a
+       one-record segment's end within 80 cycles.
+     - ``dr7_crossing``, ``dr1_short``
+     - closed
+   * - RV-25
+     - A run of one word (8m+1 records) frees its place with the read of word
+       0, which the next run written there starts with: a read and a write of
+       one address in one cycle.
+     - medium
+     - As built: the free mark is registered, the sorter's place map takes it a
+       cycle later and the write port is registered, so the write comes three
+       cycles after the read.
+     - the sorter's read-during-write assertion, ``dr1_short``
+     - closed
+   * - RV-26
+     - Pad words of a short run are not written, so a reused place still holds
+       the old run there; a lane that reads 8 words sends stale records. A real
+       record with LBA all ones sorts after the pads.
+     - medium
+     - As built: a lane stops at the run's last word from the segment count.
+       The LBA-all-ones record is older than this change and not covered.
+     - ``dr1_short``; the LBA-all-ones case is listed open in the README
+     - open (LBA all ones)
+   * - RV-27
+     - A merge node with a side that has no run in the segment could take a
+       word of the next segment from that side.
+     - low
+     - In the specification, as built since release 1.0: a token carries its
+       segment's last run index, and a node whose upper side has no run takes
+       the lower side only.
+     - ``dr1_short``, ``make merge-test``
+     - closed
+   * - RV-28
+     - The stages listed for the earliest start give W+128, not W+127, and the
+       start-up delay was never defined.
+     - low
+     - In the specification: the delay is counted from the cycle of
+       ``run_start`` at the sorter to the first word at the tree's output, as
+       ``make merge-test`` measures it.
+     - ``make merge-test`` delay check
+     - closed
+   * - RV-29
+     - The claim of 137 cycles for every segment rests on full-rate input, full
+       segments and the output always ready, from segment 8 on.
+     - low
+     - In the specification: the claim is stated for those conditions, as
+       measured.
+     - ``make merge-test``
+     - closed
+   * - RV-30
+     - A single hold timer restarted by each ``run_start``, or one that wraps
+       during a long stall, holds a segment a second time.
+     - low
+     - As built: one 8-bit timer for each of the four segment tags, which stops
+       at 255.
+     - ``backpressure``, ``make merge-test`` with 30% back-pressure
+     - closed
+   * - RV-31
+     - The back-pressure run of ``make merge-test`` checks the order only, and
+       the test has no short segments and no resets.
+     - medium
+     - Not changed: short segments, resets and back-pressure with every word
+       checked are covered by the testbench runs, not by the unit test.
+     - ``dr1_short``, ``dr5_core_reset``, ``backpressure`` (testbench)
+     - open (unit test)
+   * - RV-32
+     - Core reset in mid-segment must clear the place map, the segment states,
+       the hold timers and the flops between sorter and tree together.
+     - medium
+     - As built: every one of them has the core reset.
+     - ``dr5_core_reset``, ``resets``
+     - closed
+   * - RV-33
+     - The size figures, the outline derived from R11 and the sign-off figures
+       of R12 describe a netlist without the lanes.
+     - medium
+     - Size table and outline derived again from R16's netlist (252.828 x
+       157.680 um at 52%); release 1.1 signed off again (R17).
+     - ``runs/r17_release_1_1.rst``
+     - closed
+   * - RV-34
+     - The RTL freeze list lacks this change, "two segments in flight" no
+       longer holds, and "place" names both a run-buffer region and a queue
+       entry.
+     - low
+     - In the specification: a freeze entry, three segments open at most, and
+       "place" kept for the run-buffer region.
+     - the specification
      - closed

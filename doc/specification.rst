@@ -239,7 +239,8 @@ turn.
   in address order. Run r takes words [SORT_LANES x r, SORT_LANES x (r+1)).
 
 A segment opens the buffer not used by the previous one once the merge tree
-allows it (``run_open``: the segment two back in that buffer is read and two
+allows it (``run_open``: the segment four back, the last one in the same
+buffer and phase, is read, and two
 places of the tree's segment queue are free). Each group of ``SORT_LANES``
 words, a run, goes into a place of eight words of the buffer: the lowest place
 that holds no unread run. The sorter marks a place taken when it starts a run
@@ -277,10 +278,10 @@ into flops.
 * Each buffer's read port takes one read a cycle, for the lane with the fewest
   words (stored and in flight), then for the highest leaf, whose run is
   written last. The request, the choice and the address are combinational in
-  one cycle, and the word is in the lane at the end of the next. A place freed
-  by a word taken in cycle t is read in t+1 and its word can be taken in t+3:
-  four places keep one word a cycle flowing from one lane with one read of its
-  run lost to other lanes.
+  one cycle, and the word is in the lane at the end of the next. A queue entry
+  freed by a word taken in cycle t is read again in t+1 and its word can be
+  taken in t+3: four entries keep one word a cycle flowing from one lane with
+  one read of its run lost to other lanes.
 * A leaf sends from the lane of its current segment (a 2-bit segment tag) until
   the word flagged last of its run is taken. At most three segments are open
   between the sorter and the root, so the tag is unambiguous.
@@ -288,8 +289,8 @@ into flops.
   one level a cycle. Every token carries a last-of-run flag and its segment's
   last run index. A node that has passed the last token of one side takes only
   the other side until its last token. No word passes its segment's end, and
-  the next segment's words wait behind it without a bubble, so two segments are
-  in flight, the tail of one in the upper levels and the heads of the next at
+  the next segment's words wait behind it without a bubble, so the tail of one
+  segment can be in the upper levels while the heads of the next ones are at
   the leaves.
 * The root emits one run-buffer word a cycle with the segment's parity (buffer
   index), segment number, record count and first and last flags. It sends a
@@ -585,10 +586,13 @@ given out freely, the run written first had to be read before it could be
 written again, and keys in reverse order (run 0 read last) allowed no delay
 above 130, while a run of the smallest keys written last needed at least 134.
 
+The start-up delay is counted from the cycle in which the sorter raises
+``run_start`` to the cycle in which the first word is at the tree's output.
 ``make merge-test`` drives the sorter and the tree from reset through 2,000
 full segments a key pattern, with full-rate input and the output always ready,
 and checks the order, 128 cycles a segment and the start-up delay from segment
-8 on (run R16, seeds 1 to 5):
+8 on (run R16, seeds 1 to 5). The figures below hold under those conditions
+only; the first segments start sooner, before the pipeline is full:
 
 .. list-table::
    :header-rows: 1
@@ -1081,3 +1085,9 @@ failing test, and its run record names it.
 * Release 1.1 changes the merge tree so that it reads the run buffers in place
   (``runs/r11_merge_tree.rst``). The change was reviewed from this
   specification and the change alone before its RTL (RV-11 to RV-14).
+* Release 1.1 then gives each leaf a lane a run buffer, lets the sorter reuse
+  any run place already read and holds each segment's start
+  (``runs/r16_merge_tree_places.rst``), because the first tree missed 128
+  cycles a segment for some keys (RV-12). This change was reviewed from the
+  specification and the change alone after its RTL was first written
+  (RV-19 to RV-34).
