@@ -51,3 +51,24 @@ Timing after the ECO, with the updated extraction rules:
 These are the flow's own figures. The test-ban database was not signed off,
 and its GDS was not run through DRC, since it is not a deliverable. The run
 stays outside CI.
+
+Again on the database of R17
+----------------------------
+
+The database above was the first layout of release 1.1 (R12), which the tree
+with two lanes a leaf replaced. The same command ran once more on the frozen
+database of R17, from the clean checkout of fe0e54e, and took 4 minutes 57
+seconds with the equivalence check:
+
+    Replacing 106 SDFHx1_ASAP7_75t_L by SDFHx2_ASAP7_75t_L
+    Replacing 217 BUFx4_ASAP7_75t_R by BUFx5_ASAP7_75t_R
+    cells resized 323 (banned cells replaced 323), of them 92 moved; added 0, removed 0
+    nets routed again 833, router violations 0, DRC violations 0
+    ok   0 instances of the 28 banned cells in .../eco_ban/kit/banned_cells.txt
+    Verdict: EQUIVALENT (exit 0)
+
+No other cell changed: the 92 moved cells are replaced ones that legalization
+shifted beside their old place. With the updated extraction rules the flow
+read setup +67.0 ps at SS (+66.4 before) and hold +6.3 ps at FF (+6.5 before),
+with no slew, capacitance or fanout miss. As above, the result was not signed
+off and stays outside CI.
