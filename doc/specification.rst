@@ -878,19 +878,22 @@ Size
    * - Routed, release 1.0, hold margin 5 ps
      - 99,705
      - R8
-   * - Synthesis, release 1.1
+   * - Synthesis, first tree of release 1.1 (one queue a leaf)
      - 68,320, of them 21,704 registers (7,041 in the merge tree)
      - R11
+   * - Synthesis, release 1.1 (two lanes a leaf)
+     - 74,645, of them 26,237 registers (11,517 in the merge tree)
+     - R16
    * - Routed, release 1.1, with the hold closure round
-     - 85,677
-     - R12
+     - 94,405 (the cell check's count of the routed DEF)
+     - R17
 
 The plan estimated about 50,000 cells and 14,000 flops. Release 1.0 spent
 about 11,200 flops on copies of the runs in the merge tree's leaf queues
 (see Merge tree), and release 1.1 reads the run buffers in place. The cell
 counts at 4 and 16 lanes are in ``runs/r01_synthesis_lanes.rst``. The
 specification's planned size is now the synthesis of release 1.1, about
-68,300 cells. The locked ``cells`` figure stays at 80,000, the first synthesis
+74,600 cells. Its two lanes a leaf hold 8,320 flops, still no whole run. The locked ``cells`` figure stays at 80,000, the first synthesis
 at 8 lanes, and sign-off holds the synthesized netlist to 1.5 times it in logic
 cells, buffers and ties aside. Placed and routed cells are not bounded by it.
 

@@ -25,6 +25,11 @@ R13    b40612f     ECO, test ban   +63.5      0          +6.0       0         0 
 R14    558d224     ECO, frozen     +74.3 so   0          +4.9 so    0         0      19,453     `r12_release_1_1.rst`
                    check tool row
 R15    f94456e     release bars    see record                                              `r15_release.rst`
+R16    6a95e86     synthesis       -146 est.  n/a        n/a        n/a       n/a    17,774     `r16_merge_tree_places.rst`
+R17    fe0e54e     sign-off, no    +79.9 so   0          +5.2 so    0         n/a    n/a        `r17_release_1_1.rst`
+                   verdict yet
+R18    fe0e54e     ECO, frozen     +72.9 so   0          +5.7 so    0         n/a    n/a        `r17_release_1_1.rst`
+                   check tool row
 =====  ==========  ==============  =========  =========  =========  ========  =====  =========  =========================
 
 Area is the standard-cell and macro area (synthesis), or the placed area with
@@ -35,4 +40,10 @@ extraction rules. R10 is the release bars on both, with R8's figures shown.
 R11 to R15 are release 1.1: R11 the merge tree's synthesis (estimate of the
 synthesis tool), R12 and R14 the frozen design and its ECO from one clean
 ``make signoff --record``, R13 the ECO with a test ban (flow figures, updated
-extraction rules), and R15 the release bars.
+extraction rules), and R15 the release bars. R12 to R15 describe the first
+tree of release 1.1 (one queue a leaf), which R16 replaced: R16 is the search
+for the tree with two lanes a leaf and its synthesis, R17 and R18 the frozen
+design and its ECO on the outline derived from R16 (built at fe0e54e, signed
+off on 4003859 with the same design inputs; the run had not ended when the
+record was written), and the test ban of R13 was run again on R17's
+database.
