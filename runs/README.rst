@@ -26,9 +26,9 @@ R14    558d224     ECO, frozen     +74.3 so   0          +4.9 so    0         0 
                    check tool row
 R15    f94456e     release bars    see record                                              `r15_release.rst`
 R16    6a95e86     synthesis       -146 est.  n/a        n/a        n/a       n/a    17,774     `r16_merge_tree_places.rst`
-R17    fe0e54e     sign-off, no    +79.9 so   0          +5.2 so    0         n/a    n/a        `r17_release_1_1.rst`
-                   verdict yet
-R18    fe0e54e     ECO, frozen     +72.9 so   0          +5.7 so    0         n/a    n/a        `r17_release_1_1.rst`
+R17    fe0e54e     sign-off FAIL:  +79.9 so   0          +5.2 so    0         0      n/a        `r17_release_1_1.rst`
+                   4 timed out
+R18    fe0e54e     ECO, frozen     +72.9 so   0          +5.7 so    0         0      n/a          `r17_release_1_1.rst`
                    check tool row
 =====  ==========  ==============  =========  =========  =========  ========  =====  =========  =========================
 
@@ -44,6 +44,5 @@ extraction rules), and R15 the release bars. R12 to R15 describe the first
 tree of release 1.1 (one queue a leaf), which R16 replaced: R16 is the search
 for the tree with two lanes a leaf and its synthesis, R17 and R18 the frozen
 design and its ECO on the outline derived from R16 (built at fe0e54e, signed
-off on 4003859 with the same design inputs; the run had not ended when the
-record was written), and the test ban of R13 was run again on R17's
+off on 4003859 with the same design inputs; four checks timed out), and the test ban of R13 was run again on R17's
 database.

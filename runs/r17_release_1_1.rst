@@ -14,18 +14,24 @@ side at four jobs each.
 Results
 -------
 
-When this record was written the second pass had run for 100 minutes and had
-not ended; the checks ``drc``, ``clocks``, ``mutants``, ``goals`` and
-``record`` (and ``gatesim`` of the ECO) were still running, so neither
-configuration has a verdict yet and ``runs/signoff.csv`` still holds R12's
-record. Passed by then::
+The second pass ended after 114 minutes::
 
-    p2l_engine: lock design size structure grid crossings placement lvs
-      equiv bench coverage rtl parasitics electrical slack corners macros
-      power routing ir gatesim (21 checks)
-    p2l_engine_eco: lock design size structure equiv lvs placement crossings
-      grid parasitics electrical slack corners rtl power coverage bench ir
-      routing (19 checks); OPEN frozen
+    SIGNOFF FAIL p2l_engine (not signed off): 24 passed; failed: clocks, sdc,
+      constrained, exceptions; not applicable: frozen, antenna, rebuilt,
+      levels, faults, record
+    SIGNOFF FAIL p2l_engine_eco (not signed off): 24 passed; failed: clocks,
+      sdc, constrained, exceptions; open: frozen; not applicable: antenna,
+      rebuilt, levels, faults, record
+    error run: openroad had not finished after 60 minutes (patience = 3
+      triples every time-out); see .../timing/func/SS/audit.log
+
+The four failed checks share that one audit run of the timing tool, stopped
+by its time-out; none reported a violation. They passed on R12 (85,677
+cells), and ``sdc``, ``constrained`` and ``exceptions`` passed in the CI run
+on this design's placed DEF in about 5 minutes. DRC, LVS, equivalence, the
+bench, coverage, mutants, gate-level simulation, slack, corners, electrical,
+power and IR drop passed on both. ``runs/signoff.csv`` still holds R12's
+record.
 
 The updated kit again leaves every end inside the repair margins (setup
 +66.4 ps at SS, hold +6.5 ps at FF in the flow), so the ECO changed no
@@ -74,8 +80,8 @@ ECO: changed instances              n/a             1 resized       n/a         
 ==================================  ==============  ==============  ==============  ==============
 
 Power on the workload at TT, clock and port skew, clock slew and wire length
-were not read out before this record was written; their checks (``power``,
-``slack``) passed, and ``clocks`` was still running. The cells of the layout
+were not read out for this record; ``power`` and ``slack`` passed, and
+``clocks`` timed out. The cells of the layout
 are the cell check's count of ``final.def``, which is
 not the same count as sign-off's placed cells of R8.
 
@@ -110,8 +116,8 @@ sign-off on these paths (+5.2 ps).
 Not checked
 -----------
 
-The verdicts of R17 and R18 and their record (``runs/signoff.csv``), since
-the run had not ended. The release bars were started on 4003859 beside the
+The checks ``clocks``, ``sdc``, ``constrained`` and ``exceptions`` (timed
+out) and the record (``runs/signoff.csv``). The release bars were started on 4003859 beside the
 first pass and stopped when it ran out of memory; release 1.1 has no
 release-bar run. Macro timing and power rest on typical views and the
 specification's macro power, so they are estimates.
