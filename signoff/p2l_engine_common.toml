@@ -1,5 +1,9 @@
 design = "design.json"
 
+# The timing audit of the routed design (94,000 cells, both configurations side by side)
+# ran past the 60-minute time-out of patience 3
+patience = 8
+
 [[mode]]
 name = "func"
 sdc = ["constraints/p2l_engine_func.sdc"]
