@@ -53,7 +53,8 @@ x-check:
 	done
 
 # MERGE TREE
-# Sorter and merge tree alone under full-rate victim segments. MERGE_RTL_DIR points the bench at a copy of rtl/.
+# Sorter and merge tree alone under full-rate victim segments, then under back-pressure, short segments and core
+# resets. MERGE_RTL_DIR points the bench at a copy of rtl/.
 MERGE_DIR ?= build/tests/merge_tree
 MERGE_RTL_DIR ?= rtl
 MERGE_RTL := $(patsubst rtl/%,$(MERGE_RTL_DIR)/%,$(X_RTL))
@@ -61,6 +62,7 @@ MERGE_RUNS ?= ordered reversed equal smallest random mixed
 MERGE_SEGMENTS ?= 2000
 MERGE_SEED ?= 1
 MERGE_STALL ?= 30
+MERGE_RESETS ?= 48
 # The start-up delay is held by design (START_HOLD of the merge tree) and is 137 cycles from run_start to
 # the first word at the output; a longer delay fails. 0 turns the bound off.
 MERGE_DELAY_LIMIT ?= 137
@@ -76,8 +78,13 @@ merge-test:
 	  -v $(SCAN_SEQUENTIAL) > $(MERGE_DIR)/build.log 2>&1 \
 	  || { grep -E "%Error" $(MERGE_DIR)/build.log | head -20; exit 1; }
 	@status=0; start=$$(date +%s); \
-	for run in $(MERGE_RUNS) stall; do \
-	  if [ $$run = stall ]; then args="+pattern=mixed +stall=$(MERGE_STALL)"; else args="+pattern=$$run"; fi; \
+	for run in $(MERGE_RUNS) stall short resets; do \
+	  case $$run in \
+	    stall) args="+pattern=mixed +stall=$(MERGE_STALL)" ;; \
+	    short) args="+pattern=mixed +short +name=short" ;; \
+	    resets) args="+pattern=mixed +short +stall=$(MERGE_STALL) +resets=$(MERGE_RESETS) +name=resets" ;; \
+	    *) args="+pattern=$$run" ;; \
+	  esac; \
 	  $(MERGE_DIR)/obj/Vmerge_tree_tb $$args +segments=$(MERGE_SEGMENTS) +seed=$(MERGE_SEED) \
 	    +delay_limit=$(MERGE_DELAY_LIMIT) > $(MERGE_DIR)/$$run.log 2>&1 || status=1; \
 	  grep -E "^(PASS|FAIL|ERROR|FIGURE)|%Error" $(MERGE_DIR)/$$run.log | head -40; \
