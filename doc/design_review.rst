@@ -458,10 +458,14 @@ is in and its checks pass.
        the old run there; a lane that reads 8 words sends stale records. A real
        record with LBA all ones sorts after the pads.
      - medium
-     - As built: a lane stops at the run's last word from the segment count.
-       The LBA-all-ones record is older than this change and not covered.
-     - ``dr1_short``; the LBA-all-ones case is listed open in the README
-     - open (LBA all ones)
+     - As built: a lane stops at the run's last word from the segment count,
+       and the sort key is {LBA, slot}, where a pad takes a lane above every
+       record of its group, so a real record of LBA all ones sorts ahead of
+       the pads and is written.
+     - ``dr1_short``; ``make merge-test`` run ``short`` (8,727 all-ones
+       records out once each, 566 of them in a padded last group, no pad out;
+       fails with the slot taken out of the key)
+     - closed
    * - RV-27
      - A merge node with a side that has no run in the segment could take a
        word of the next segment from that side.
@@ -497,13 +501,16 @@ is in and its checks pass.
      - ``backpressure``, ``make merge-test`` with 30% back-pressure
      - closed
    * - RV-31
-     - The back-pressure run of ``make merge-test`` checks the order only, and
-       the test has no short segments and no resets.
+     - The unit test has no short segments and no resets, and its
+       back-pressure run was described as checking the order only.
      - medium
-     - Not changed: short segments, resets and back-pressure with every word
-       checked are covered by the testbench runs, not by the unit test.
-     - ``dr1_short``, ``dr5_core_reset``, ``backpressure`` (testbench)
-     - open (unit test)
+     - In the unit test. The back-pressure run already compared every word
+       with the reference; runs ``short`` (2,000 segments of 1 to 128
+       records) and ``resets`` (48 core resets at six kinds of point, under
+       back-pressure) were added, each checking every word.
+     - ``make merge-test`` (9 runs, seed 1, commit 96ccabb), ``dr1_short``,
+       ``dr5_core_reset``, ``backpressure``
+     - closed
    * - RV-32
      - Core reset in mid-segment must clear the place map, the segment states,
        the hold timers and the flops between sorter and tree together.

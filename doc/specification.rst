@@ -614,8 +614,18 @@ only; the first segments start sooner, before the pipeline is full:
      - 137, constant
      - none
 
-The same test with 30% output back-pressure checks the order only. The
-lane depth, the free places and the hold were chosen by this test
+Three more runs of the same test check every word against the reference
+model as well, with no bound on rate or delay: one with 30% output
+back-pressure, one with short segments (record counts 1 to 128, among them 1,
+2, 7, 8, 9, 121, 127 and every 8m+1, and records of LBA all ones alone, in a
+padded last group and several in one segment), and one with the same segments
+under 30% back-pressure and 48 core resets at six kinds of point (victim
+segment partly taken, between segments, output mid-segment, word held by
+back-pressure, shortly after the previous reset, and an abandoned segment's
+beats still sent). After a reset the test drops what was in flight and expects
+every segment sent afterwards whole and sorted. A real record of LBA all ones
+sorts ahead of the pad words of its group, because a pad takes a lane above
+every record of the group in the slot field of the key. The lane depth, the free places and the hold were chosen by this test
 (``runs/r16_merge_tree_places.rst``): with lanes of three words, or with the
 hold at 131 cycles, some segments still took 129 to 131 cycles.
 
