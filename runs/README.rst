@@ -24,12 +24,17 @@ R12    558d224     sign-off PASS   +77.3 so   0          +4.6 so    0         0 
 R13    b40612f     ECO, test ban   +63.5      0          +6.0       0         0      n/a        `r13_test_ban.rst`
 R14    558d224     ECO, frozen     +74.3 so   0          +4.9 so    0         0      19,453     `r12_release_1_1.rst`
                    check tool row
-R15    f94456e     release bars    see record                                              `r15_release.rst`
+R15    f94456e     release bars    see rec.   n/a        n/a        n/a       n/a    n/a        `r15_release.rst`
 R16    6a95e86     synthesis       -146 est.  n/a        n/a        n/a       n/a    17,774     `r16_merge_tree_places.rst`
 R17    fe0e54e     sign-off FAIL:  +79.9 so   0          +5.2 so    0         0      n/a        `r17_release_1_1.rst`
                    4 timed out
-R18    fe0e54e     ECO, frozen     +72.9 so   0          +5.7 so    0         0      n/a          `r17_release_1_1.rst`
+R18    fe0e54e     ECO, frozen     +72.9 so   0          +5.7 so    0         0      n/a        `r17_release_1_1.rst`
                    check tool row
+R19    ea340b6     sign-off PASS   +79.9 so   0          +5.2 so    0         0      21,595     `r19_signoff_1_1.rst`
+R20    ea340b6     ECO OPEN,       +72.9 so   0          +5.7 so    0         0      21,595     `r19_signoff_1_1.rst`
+                   frozen (tool)  
+R21    8009d4c     release: PASS,  see rec.   n/a        n/a        n/a       n/a    n/a        `r19_signoff_1_1.rst`
+                   ECO FAIL
 =====  ==========  ==============  =========  =========  =========  ========  =====  =========  =========================
 
 Area is the standard-cell and macro area (synthesis), or the placed area with
@@ -45,4 +50,6 @@ tree of release 1.1 (one queue a leaf), which R16 replaced: R16 is the search
 for the tree with two lanes a leaf and its synthesis, R17 and R18 the frozen
 design and its ECO on the outline derived from R16 (built at fe0e54e, signed
 off on 4003859 with the same design inputs; four checks timed out), and the test ban of R13 was run again on R17's
-database.
+database. R19 and R20 are the same design inputs built again from a clean
+checkout and signed off with ``--record`` and a longer time-out, and R21 the
+release bars on that build.

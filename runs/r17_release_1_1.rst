@@ -1,5 +1,5 @@
 R17 and R18: release 1.1 with two lanes a leaf, the frozen design and its ECO
-============================================================================
+=============================================================================
 
 R17 is the layout of release 1.1 with the merge tree of R16, and R18 the late
 kit update's ECO on it. The build ran from a clean checkout of commit fe0e54e
@@ -121,3 +121,7 @@ out) and the record (``runs/signoff.csv``). The release bars were started on 400
 first pass and stopped when it ran out of memory; release 1.1 has no
 release-bar run. Macro timing and power rest on typical views and the
 specification's macro power, so they are estimates.
+
+The same design inputs were built again and signed off with a longer
+time-out in R19 and R20 (``runs/r19_signoff_1_1.rst``), where these four
+checks passed and the power, skew and wire figures were read out.
