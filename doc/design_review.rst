@@ -525,8 +525,8 @@ is in and its checks pass.
        of R12 describe a netlist without the lanes.
      - medium
      - Size table and outline derived again from R16's netlist (252.828 x
-       157.680 um at 52%); release 1.1 signed off again (R17).
-     - ``runs/r17_release_1_1.rst``
+       157.680 um at 52%); release 1.1 signed off again (R17, R19).
+     - ``runs/r17_release_1_1.rst``, ``runs/r19_signoff_1_1.rst``
      - closed
    * - RV-34
      - The RTL freeze list lacks this change, "two segments in flight" no

@@ -895,8 +895,9 @@ Size
      - 74,645, of them 26,237 registers (11,517 in the merge tree)
      - R16
    * - Routed, release 1.1, with the hold closure round
-     - 94,405 (the cell check's count of the routed DEF)
-     - R17
+     - 94,405 (the cell check's count of the routed DEF), 94,627 placed
+       cells at sign-off
+     - R17, R19
 
 The plan estimated about 50,000 cells and 14,000 flops. Release 1.0 spent
 about 11,200 flops on copies of the runs in the merge tree's leaf queues
