@@ -625,7 +625,13 @@ back-pressure, shortly after the previous reset, and an abandoned segment's
 beats still sent). After a reset the test drops what was in flight and expects
 every segment sent afterwards whole and sorted. A real record of LBA all ones
 sorts ahead of the pad words of its group, because a pad takes a lane above
-every record of the group in the slot field of the key. The lane depth, the free places and the hold were chosen by this test
+every record of the group in the slot field of the key. The unit test leaves
+some things to the testbench: across resets the victim, CRC-error and
+bad-frame counts are checked exactly only after the last reset (before it,
+only that nothing was counted twice), the bench drives the units' reset
+directly (no reset synchronizer, no reset shorter than 3 cycles, no
+``CTRL.GC_EN`` low), and short segments have no delay bound, only a hang
+check of 4,000 cycles. The lane depth, the free places and the hold were chosen by this test
 (``runs/r16_merge_tree_places.rst``): with lanes of three words, or with the
 hold at 131 cycles, some segments still took 129 to 131 cycles.
 
