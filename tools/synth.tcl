@@ -20,13 +20,16 @@ read_liberty $lib_dir/fakeregfile_128x64.lib
 read_liberty $lib_dir/fakeregfile_64x64.lib
 
 # CELLS THAT MAY NOT BE USED
-# Flops without a scan twin, latches, negative-edge and asynchronous cells are barred.
-# The late kit update bans XOR2xp5, XNOR2xp5, ICGx1 and every SLVT flop, so the
-# frozen netlist already avoids them.
-set_dont_use [list \
-  DFFHQx4_* DFFLQ* DFFASRHQNx1_* DHLx* DLLx* SDF* \
-  ICGx1_* XOR2xp5_* XNOR2xp5_* \
-  DFF*_ASAP7_75t_SL ICG*_ASAP7_75t_SL ]
+# Only cells that the design avoids for its own reasons. The late kit update's cells
+# (XOR2xp5, XNOR2xp5, SLVT flops) stay allowed: the ECO after freeze replaces them.
+set dont_use {}
+lappend dont_use DFFHQx4_*                  ;# no scan twin (the scan flops have only QN)
+lappend dont_use DFFLQ*                     ;# negative-edge flops
+lappend dont_use DFFASRHQNx1_*              ;# asynchronous set and reset
+lappend dont_use DHLx* DLLx*                ;# latches; lockup latches come with the chains
+lappend dont_use SDF*                       ;# scan flops, put in by the layout flow
+lappend dont_use ICGx1_*                    ;# 20 fF gated groups break the 60 ps clock-pin slew
+set_dont_use $dont_use
 
 # DESIGN
 set parameters {}

@@ -18,10 +18,8 @@ read_liberty $lib_dir/fakeram_256x64.lib
 read_liberty $lib_dir/fakeregfile_128x64.lib
 read_liberty $lib_dir/fakeregfile_64x64.lib
 
-set_dont_use [list \
-  DFFHQx4_* DFFLQ* DFFASRHQNx1_* DHLx* DLLx* SDF* \
-  ICGx1_* XOR2xp5_* XNOR2xp5_* \
-  DFF*_ASAP7_75t_SL ICG*_ASAP7_75t_SL ]
+# Same list as tools/synth.tcl, with its reasons there
+set_dont_use [list DFFHQx4_* DFFLQ* DFFASRHQNx1_* DHLx* DLLx* SDF* ICGx1_*]
 
 set_keep_hierarchy -ports {p2l_apb p2l_append p2l_staging p2l_sorter p2l_merge p2l_validity p2l_hazard p2l_output}
 read_rtl -top p2l_engine {*}$::env(P2L_RTL_FILES)
