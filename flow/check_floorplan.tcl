@@ -350,6 +350,129 @@ if {$unchained} {
   }
 }
 
+# SPARE CELLS
+# Groups named spare_COLUMN_ROW_KIND by flow/spares.tcl: about 0.9% of the placed cells,
+# every kind in every group, none over a macro or its halo, gate inputs on the group's tie
+# cell, flops clocked from core_clk, no cell of the late kit update's ban, and every placed
+# cell within reach of a group
+set spare_reach 24.0
+set spare_share {0.008 0.012}
+set spare_kinds {inv0 inv1 buf0 buf1 nand2 nor2 aoi21 oai21 xor2 mux2 flop0 flop1}
+set groups {}
+set placed 0
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    lassign [box_um $block [$inst getBBox]] x1 y1 x2 y2
+    lappend macro_boxes [list [expr {$x1 - $macro_halo}] [expr {$y1 - $macro_halo}] \
+      [expr {$x2 + $macro_halo}] [expr {$y2 + $macro_halo}]]
+    continue
+  }
+  if {[is_tap $master] || [regexp {^(FILLER|DECAP)} [$master getName]]} continue
+  incr placed
+  if {[regexp {^spare_(\d+)_(\d+)_(\w+)$} [$inst getName] -> column row kind]} {
+    dict set groups "$column $row" $kind $inst
+  }
+}
+set spare_count 0
+set spare_faults {}
+set centres {}
+dict for {tile members} $groups {
+  set missing {}
+  foreach kind [concat tie $spare_kinds] {
+    if {![dict exists $members $kind]} {
+      lappend missing $kind
+    }
+  }
+  if {[llength $missing]} {
+    lappend spare_faults "group $tile lacks $missing"
+  }
+  set sx 0.0
+  set sy 0.0
+  set tie_net ""
+  if {[dict exists $members tie]} {
+    set tie [dict get $members tie]
+    if {![string match TIELO* [[$tie getMaster] getName]]} {
+      lappend spare_faults "group $tile has [[$tie getMaster] getName] for its tie cell"
+    }
+    set tie_net [[$tie findITerm L] getNet]
+  }
+  dict for {kind inst} $members {
+    set name [[$inst getMaster] getName]
+    lassign [box_um $block [$inst getBBox]] x1 y1 x2 y2
+    set sx [expr {$sx + ($x1 + $x2) / 2}]
+    set sy [expr {$sy + ($y1 + $y2) / 2}]
+    foreach box $macro_boxes {
+      lassign $box m1 n1 m2 n2
+      if {$x1 < $m2 && $x2 > $m1 && $y1 < $n2 && $y2 > $n1} {
+        lappend spare_faults "[$inst getName] lies over a macro or its halo"
+      }
+    }
+    foreach pattern [concat $widened_masters {ICGx1_* SDF*_ASAP7_75t_SL DFF*_ASAP7_75t_SL}] {
+      if {[string match $pattern $name]} {
+        lappend spare_faults "[$inst getName] is $name, which the late kit update bans"
+      }
+    }
+    if {$kind eq "tie"} continue
+    incr spare_count
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set pin [[$iterm getMTerm] getName]
+      set net [$iterm getNet]
+      if {[string match SDFH* $name] && $pin in {CLK SE SI}} continue
+      if {$net eq "NULL" || $net ne $tie_net} {
+        lappend spare_faults "[$inst getName]/$pin is not on its group's tie cell"
+      }
+    }
+    if {[string match SDFH* $name]} {
+      set clock [clock_port [[$inst findITerm CLK] getNet]]
+      if {$clock ne "core_clk"} {
+        lappend spare_faults "[$inst getName] is clocked from '$clock', not core_clk"
+      }
+    }
+  }
+  set size [dict size $members]
+  lappend centres [list [expr {$sx / $size}] [expr {$sy / $size}]]
+}
+set share [expr {$placed ? double($spare_count) / $placed : 0.0}]
+lassign $spare_share low high
+if {$share < $low || $share > $high} {
+  fail [format "%d spare cells in %d groups, %.2f%% of %d placed cells, outside %.1f%% to %.1f%%" \
+    $spare_count [dict size $groups] [expr {100 * $share}] $placed [expr {100 * $low}] [expr {100 * $high}]]
+} elseif {[llength $spare_faults]} {
+  fail "[llength $spare_faults] faults of the spare cells, such as [lrange $spare_faults 0 2]"
+} else {
+  pass [format "%d spare cells in %d groups, %.2f%% of %d placed cells, every kind in every group, inputs tied, flops on core_clk" \
+    $spare_count [dict size $groups] [expr {100 * $share}] $placed]
+}
+# Reach: the distance from each placed cell to the nearest group's centre
+set farthest 0.0
+set far_cell ""
+if {[llength $centres]} {
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [is_tap $master] || [regexp {^(FILLER|DECAP)} [$master getName]]} continue
+    lassign [box_um $block [$inst getBBox]] x1 y1 x2 y2
+    set x [expr {($x1 + $x2) / 2}]
+    set y [expr {($y1 + $y2) / 2}]
+    set nearest 1e9
+    foreach centre $centres {
+      lassign $centre cx cy
+      set nearest [expr {min($nearest, hypot($x - $cx, $y - $cy))}]
+    }
+    if {$nearest > $farthest} {
+      set farthest $nearest
+      set far_cell [$inst getName]
+    }
+  }
+}
+if {![llength $centres] || $farthest > $spare_reach} {
+  fail [format "a placed cell lies %.1f um from the nearest spare group (%s), reach %.0f um" $farthest $far_cell $spare_reach]
+} else {
+  pass [format "every placed cell within %.1f um of a spare group, reach %.0f um" $farthest $spare_reach]
+}
+
 # ROUTING LAYERS
 set tech [[$block getDataBase] getTech]
 set top [[$tech findLayer $signal_layer_max] getRoutingLevel]

@@ -22,6 +22,7 @@ source $rc_file
 # The kit's clock wire estimate is 51 ohm/um, against 19 on M5 where the tree is routed
 set_wire_rc -clock -layer M5
 set_dont_use $dont_use_cells
+pad_widened_cells
 set_routing_layers -signal ${signal_layer_min}-${signal_layer_max} -clock ${clock_layer_min}-${signal_layer_max}
 file mkdir $layout_dir/reports
 set report $layout_dir/reports/4_cts

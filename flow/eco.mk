@@ -77,7 +77,7 @@ check-floorplan-eco: $(ECO_DIR)/eco.def $(LAYOUT_DIR)/final.def
 	@grep -E "^(ok|check)" $(ECO_LOGS)/check_floorplan.log
 
 check-cells-eco: $(ECO_DIR)/eco.def $(ECO_KIT)/banned_cells.txt
-	P2L_CHECK_DEF=$(ECO_DIR)/eco.def P2L_BANNED_CELLS=$(ECO_KIT)/banned_cells.txt \
+	P2L_CHECK_DEF=$(ECO_DIR)/eco.def P2L_BANNED_CELLS=$(ECO_KIT)/banned_cells.txt P2L_BANNED_MUST_GO=1 \
 	  $(OPENROAD) -no_init -exit flow/check_cells.tcl > $(ECO_LOGS)/check_cells.log 2>&1 || \
 	  { grep -E "^(FAIL|check)" $(ECO_LOGS)/check_cells.log; exit 1; }
 	@grep -E "^(ok|check)" $(ECO_LOGS)/check_cells.log

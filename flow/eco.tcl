@@ -129,7 +129,10 @@ foreach {layer adjustment} {M2 0.45 M3 0.35 M4 0.15 M5 0.1 M6 0.1 M7 0.1} {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
-set setup_margin 50                        ;# at ss
+# The ECO repairs what fails on the updated kit, with small margins. The 50 ps setup margin
+# of the frozen flow is what the cell swaps spend: repairing to it again resized cells that
+# had no room to grow in their frozen places.
+set setup_margin 10                        ;# at ss
 set hold_margin 5                          ;# at ff
 set route_time_limit 900                   ;# seconds of detailed routing
 set route_options {}
@@ -299,6 +302,7 @@ puts "Banned cells replaced: $banned_count"
 # Sizing and buffering only: no pin swaps, rebuilt logic, copies or removed buffers. The hook
 # adds the router's own options that keep logic and places and pad only missed hold ends.
 set_dont_use $dont_use_all
+pad_widened_cells
 set repair_options {-skip_pin_swap -skip_gate_cloning -skip_buffer_removal}
 set hold_options {}
 set wiring_check {}
@@ -314,15 +318,41 @@ report_stage "Repaired"
 
 # PLACEMENT OF NEW AND RESIZED CELLS
 # Hold repair shifts neighbours to make room for its buffers, even with cell moves skipped.
-# Every cell of unchanged size goes back to its frozen place and is locked, so that
-# legalization moves only the new and resized cells.
+# Every cell of the frozen design goes back to its frozen place and is locked, resized ones
+# too: a swapped flop has its old footprint, and a widened XOR or XNOR grows to the right
+# into the room that the frozen placement kept free. Legalization then places only new cells.
+set dbu [$block getDbUnitsPerMicron]
+set row_cells {}
+dict for {name place} $frozen_places {
+  lassign $place master x y orient
+  set width [[[ord::get_db] findMaster $master] getWidth]
+  dict lappend row_cells $y [list $x [expr {$x + $width}] $name]
+}
+set no_room {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $frozen_places $name]} continue
+  lassign [dict get $frozen_places $name] master x y orient
+  set width [[$inst getMaster] getWidth]
+  if {$width <= [[[ord::get_db] findMaster $master] getWidth]} continue
+  foreach other [dict get $row_cells $y] {
+    lassign $other x1 x2 other_name
+    if {$other_name ne $name && $x1 < $x + $width && $x2 > $x} {
+      lappend no_room "$name ([[$inst getMaster] getName]) meets $other_name"
+      break
+    }
+  }
+}
+puts "Widened cells without room in their frozen place: [llength $no_room]"
+foreach line [lrange $no_room 0 9] {
+  puts "  $line"
+}
 set held {}
 set put_back 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $frozen_places $name]} continue
   lassign [dict get $frozen_places $name] master x y orient
-  if {[[$inst getMaster] getName] ne $master} continue
   if {[$inst getLocation] ne [list $x $y] || [$inst getOrient] ne $orient} {
     $inst setOrient $orient
     $inst setLocation $x $y
@@ -506,6 +536,15 @@ foreach name [lsort -unique [concat [dict keys $frozen_places] [dict keys $eco_p
   lappend rows [join [list [csv_field $name] [join $change +] $old_master $new_master \
     [microns $old_x] [microns $old_y] [microns $new_x] [microns $new_y] $old_orient $new_orient] ,]
 }
+set by_kind {}
+foreach row $rows {
+  set fields [split $row ,]
+  if {[lindex $fields 2] ne "" && [lindex $fields 3] ne "" && [lindex $fields 2] ne [lindex $fields 3]} {
+    dict incr by_kind "[lindex $fields 2] -> [lindex $fields 3]"
+  } elseif {[lindex $fields 2] eq ""} {
+    dict incr by_kind "added [lindex $fields 3]"
+  }
+}
 set channel [open $eco_dir/changed_instances.csv w]
 puts $channel "instance,change,old_master,new_master,old_x,old_y,new_x,new_y,old_orient,new_orient"
 if {[llength $rows]} {
@@ -533,8 +572,15 @@ foreach {label value} [list \
   "DRC violations" $drc_violations] {
   puts $channel [format "%-26s %d" $label $value]
 }
+puts $channel "\nchanged instances by kind"
+foreach kind [lsort [dict keys $by_kind]] {
+  puts $channel [format "  %-52s %d" $kind [dict get $by_kind $kind]]
+}
 close $channel
 puts "Changes: $counts, [llength $rerouted] nets routed again, $wiring_changed with other wiring"
+if {[dict get $counts moved] || [dict get $counts removed] || [llength $no_room]} {
+  error "the ECO moved or removed cells of the frozen design, or widened one without room, see $eco_dir/changed_instances.csv"
+}
 
 # EXTRACTED TIMING
 extract_for_timing $eco_dir/eco.spef

@@ -8,7 +8,7 @@ export LAYOUT_THREADS := $(THREADS)
 FLOORPLAN_INPUTS := build/synth/p2l_engine.v constraints/p2l_engine_func.sdc \
   flow/settings.tcl flow/floorplan.tcl flow/scan_insert.tcl
 PDN_INPUTS := flow/settings.tcl flow/pdn.tcl
-PLACE_INPUTS := constraints/p2l_engine_func.sdc flow/settings.tcl flow/place.tcl flow/scan_stitch.tcl
+PLACE_INPUTS := constraints/p2l_engine_func.sdc flow/settings.tcl flow/place.tcl flow/spares.tcl flow/scan_stitch.tcl
 
 .PHONY: floorplan pdn place picture check-floorplan
 

@@ -6,6 +6,7 @@ set ::env(P2L_SCAN_FREE) 1
 read_sdc $sdc_func
 source $rc_file
 set_dont_use $dont_use_cells
+pad_widened_cells
 set_routing_layers -signal ${signal_layer_min}-${signal_layer_max} -clock ${clock_layer_min}-${signal_layer_max}
 foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
@@ -18,7 +19,8 @@ global_placement -timing_driven -routability_driven -density $place_density
 write_db $layout_dir/3_1_global.odb
 puts "Global placement done after [expr {[clock seconds] - $start}] s"
 
-# SCAN CHAINS
+# SPARE CELLS AND SCAN CHAINS
+source $flow_dir/spares.tcl
 source $flow_dir/scan_stitch.tcl
 
 # REPAIR

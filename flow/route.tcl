@@ -38,6 +38,7 @@ set ::env(P2L_SCAN_FREE) 1
 set ::clock_tree_built 1
 read_sdc $sdc_func
 set_dont_use $dont_use_cells
+pad_widened_cells
 set_routing_layers -signal ${signal_layer_min}-${signal_layer_max} -clock ${clock_layer_min}-${signal_layer_max}
 file mkdir $layout_dir/reports
 set report $layout_dir/reports/5_route

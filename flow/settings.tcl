@@ -53,12 +53,34 @@ foreach master $macro_masters {
 set rc_file $platform_dir/setRC.tcl
 set tracks_file $platform_dir/openRoad/make_tracks.tcl
 
-# Same bans as synthesis. The late kit update removes ICGx1, the smallest XOR and XNOR
-# and every SLVT flop, so repair must not bring them back.
-set dont_use_cells {
-  DFFHQx4_* DFFLQ* DFFASRHQNx1_* DHLx* DLLx2_* DLLx3_* SDFL*
-  ICGx1_* XOR2xp5_* XNOR2xp5_*
-  DFF*_ASAP7_75t_SL SDF*_ASAP7_75t_SL DLL*_ASAP7_75t_SL ICG*_ASAP7_75t_SL
+# Cells that the design avoids for its own reasons, as in synthesis (scan flops aside, which
+# the flow puts in itself). The late kit update's cells (XOR2xp5, XNOR2xp5, SLVT flops) stay
+# allowed in the frozen flow; its ECO replaces them.
+set dont_use_cells {}
+lappend dont_use_cells DFFHQx4_*           ;# no scan twin (the scan flops have only QN)
+lappend dont_use_cells DFFLQ* SDFL*        ;# negative-edge flops
+lappend dont_use_cells DFFASRHQNx1_*       ;# asynchronous set and reset
+lappend dont_use_cells DHLx* DLLx2_* DLLx3_* ;# latches; DLLx1 is the lockup latch of the chains
+lappend dont_use_cells ICGx1_*             ;# 20 fF gated groups break the 60 ps clock-pin slew
+
+# Room for the late kit update: XOR2xp5 and XNOR2xp5 become XOR2x1 and XNOR2x1, three sites
+# wider, so legalization keeps three free sites on the right of each, and the ECO widens
+# them in place without moving a neighbour
+set widened_masters {XOR2xp5_ASAP7_75t_* XNOR2xp5_ASAP7_75t_*}
+set widened_sites 3
+
+proc pad_widened_cells {} {
+  set masters {}
+  foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+      foreach pattern $::widened_masters {
+        if {[string match $pattern [$master getName]]} {
+          lappend masters [$master getName]
+        }
+      }
+    }
+  }
+  set_placement_padding -masters $masters -right $::widened_sites
 }
 
 proc read_kit {} {
@@ -171,4 +193,8 @@ set tie_low_cell TIELOx1_ASAP7_75t_R
 
 # PLACEMENT
 set place_density 0.60
+
+# SPARE CELLS
+set spare_pitch 24.0                       ;# largest tile side of the spare grid
+set spare_clearance 3.0                    ;# from a group's point to a macro halo or the core edge
 set tap_cell TAPCELL_ASAP7_75t_R
