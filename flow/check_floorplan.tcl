@@ -467,7 +467,9 @@ if {[llength $centres]} {
     }
   }
 }
-if {![llength $centres] || $farthest > $spare_reach} {
+if {![llength $centres]} {
+  fail "no spare group for any placed cell to reach"
+} elseif {$farthest > $spare_reach} {
   fail [format "a placed cell lies %.1f um from the nearest spare group (%s), reach %.0f um" $farthest $far_cell $spare_reach]
 } else {
   pass [format "every placed cell within %.1f um of a spare group, reach %.0f um" $farthest $spare_reach]
