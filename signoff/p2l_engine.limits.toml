@@ -86,7 +86,7 @@ max = 128
 figure = "bench_append_cycles_per_segment"
 max = 128
 
-# OUTLINE, FROM 52% STARTING UTILIZATION AT RTL FREEZE
+# OUTLINE, FROM 52% STARTING UTILIZATION AT THE MERGE TREE'S RTL FREEZE
 [[goal]]
 figure = "die_area_um2"
-max = 42400
+max = 39900
