@@ -130,3 +130,16 @@ $(VIEW_DIR)/p2l_engine_ss.lib: $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.gds f
 views: $(VIEW_DIR)/p2l_engine_ss.lib
 
 .PHONY: views
+
+# CLOCK ARRIVAL AT THE MACRO CLOCK PINS
+# One session a corner, on the routed frozen design
+CLOCK_PIN_REPORTS := $(foreach corner,SS TT FF,$(LAYOUT_DIR)/reports/clock_pins_$(corner).rpt)
+
+$(LAYOUT_DIR)/reports/clock_pins_%.rpt: $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.spef flow/clock_pins.tcl
+	P2L_CLOCK_DB=$(LAYOUT_DIR)/final.odb P2L_CLOCK_SPEF=$(LAYOUT_DIR)/final.spef P2L_CLOCK_CORNER=$* P2L_CLOCK_REPORT=$@ \
+	  $(call layout,flow/clock_pins.tcl,$(LAYOUT_LOGS)/clock_pins_$*.log)
+	@cat $@
+
+clock-pins: $(CLOCK_PIN_REPORTS)
+
+.PHONY: clock-pins
