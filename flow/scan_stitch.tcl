@@ -168,20 +168,28 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
     lappend order {*}[dict get $by_clock $clock]
   }
   lappend order {*}[lrange $outer $half end]
-  # The last flop must not be a first stage: the nearest earlier flop of the same clock takes its place
-  set end [lindex $order end]
-  if {[dict exists $first_stage [$end getName]]} {
-    for {set i [expr {[llength $order] - 2}]} {$i >= 0} {incr i -1} {
-      set candidate [lindex $order $i]
-      if {![dict exists $first_stage [$candidate getName]] &&
-          [dict get $domain [$candidate getName]] eq [dict get $domain [$end getName]]} {
-        set order [concat [lreplace $order $i $i] [list $candidate]]
+  # A synchronizer's first stage may feed only the next flop of its own clock, so it may not
+  # stand last in the chain or last before a lockup latch. The nearest earlier flop of the same
+  # clock that is not a first stage takes its place.
+  for {set i 0} {$i < [llength $order]} {incr i} {
+    set inst [lindex $order $i]
+    set clock [dict get $domain [$inst getName]]
+    set next [lindex $order [expr {$i + 1}]]
+    if {$next ne "" && [dict get $domain [$next getName]] eq $clock} continue
+    if {![dict exists $first_stage [$inst getName]]} continue
+    set moved 0
+    for {set j [expr {$i - 1}]} {$j >= 0} {incr j -1} {
+      set candidate [lindex $order $j]
+      if {[dict get $domain [$candidate getName]] ne $clock} break
+      if {![dict exists $first_stage [$candidate getName]]} {
+        set order [linsert [lreplace $order $j $j] $i $candidate]
+        set moved 1
         break
       }
     }
-  }
-  if {[dict exists $first_stage [[lindex $order end] getName]]} {
-    error "chain $chain can only end on a synchronizer's first stage"
+    if {!$moved} {
+      error "chain $chain has a synchronizer's first stage, [$inst getName], before a change of clock or its end"
+    }
   }
   lappend chains $order
 }
