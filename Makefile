@@ -75,3 +75,15 @@ signoff: build/layout/final.gds build/eco/eco.gds build/eco/reports/summary.rpt
 	wait $$eco || status=1; \
 	grep -E "^(PASS|FAIL|ERROR|OPEN|N/A|SIGNOFF)" build/signoff/p2l_engine_eco.log; \
 	exit $$status
+
+# Power of each whole sign-off run by unit and kind (flow/power_breakdown.py), after make signoff
+power-breakdown:
+	@for name in p2l_engine p2l_engine_eco; do \
+	  netlist=build/layout/final.v; [ $$name = p2l_engine_eco ] && netlist=build/eco/eco.v; \
+	  python3 flow/power_breakdown.py --instances build/signoff/$$name/power/instances.tsv --netlist $$netlist \
+	    --limits signoff/$$name.limits.toml --report build/signoff/$$name/report.json --label $$name \
+	    > build/signoff/$$name/power_breakdown.rst || exit 1; \
+	  cat build/signoff/$$name/power_breakdown.rst; \
+	done
+
+.PHONY: power-breakdown
