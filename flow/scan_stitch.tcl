@@ -46,29 +46,33 @@ proc clock_port {net} {
   return ""
 }
 
-# Follows a data input back through buffers and inverters to a register or a port
-proc data_source {net} {
-  for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
+# Registers and ports in the data cone of a net, through any gates (a synchronous reset puts
+# one in front of many a synchronizer's first stage), a few levels deep
+proc data_sources {net} {
+  set found {}
+  set nets [list $net 0]
+  set seen {}
+  while {[llength $nets]} {
+    set nets [lassign $nets net depth]
+    if {$net eq "NULL" || [dict exists $seen $net] || $depth > 6} continue
+    dict set seen $net 1
     foreach bterm [$net getBTerms] {
       if {[$bterm getIoType] eq "INPUT"} {
-        return [list port [$bterm getName]]
+        lappend found [list port [$bterm getName]]
       }
     }
     set driver [driver_of $net]
-    if {$driver eq ""} {
-      return {}
-    }
+    if {$driver eq ""} continue
     set inst [$driver getInst]
     if {[string match SDFH* [[$inst getMaster] getName]]} {
-      return [list flop [$inst getName]]
+      lappend found [list flop [$inst getName]]
+      continue
     }
-    set inputs [signal_inputs $inst]
-    if {[llength $inputs] != 1} {
-      return {}
+    foreach input [signal_inputs $inst] {
+      lappend nets [$input getNet] [expr {$depth + 1}]
     }
-    set net [[lindex $inputs 0] getNet]
   }
-  return {}
+  return $found
 }
 
 # FLOPS, DOMAINS AND SYNCHRONIZERS
@@ -85,15 +89,17 @@ foreach inst [$block getInsts] {
   lappend flops $inst
 }
 
-# A first stage takes its data from the other clock or from an asynchronous reset pin.
-# No chain may end on one, since its output would then leave the block.
+# A first stage takes its data from the other clock or from an asynchronous reset pin, as
+# does a register that captures a qualified crossing; both count. No chain may end on one or
+# pass from one to a lockup latch.
 set first_stage {}
 foreach inst $flops {
-  set source [data_source [[$inst findITerm D] getNet]]
-  lassign $source kind name
-  if {($kind eq "port" && $name in $async_reset_ports) ||
-      ($kind eq "flop" && [dict get $domain $name] ne [dict get $domain [$inst getName]])} {
-    dict set first_stage [$inst getName] 1
+  foreach source [data_sources [[$inst findITerm D] getNet]] {
+    lassign $source kind name
+    if {($kind eq "port" && $name in $async_reset_ports) ||
+        ($kind eq "flop" && [dict get $domain $name] ne [dict get $domain [$inst getName]])} {
+      dict set first_stage [$inst getName] 1
+    }
   }
 }
 puts "Scan flops: [llength $flops], synchronizer first stages: [dict size $first_stage]"
