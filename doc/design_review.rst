@@ -198,6 +198,68 @@ is in and its checks pass.
      - ``protocol.m`` switch ``VICTIM_UNACKED``. No testbench run breaks the
        rule.
      - closed
+   * - DR-16
+     - The macro clock gate is ICGx2, which the clock tree step does not
+       resize. A macro clock pin with its wire is about 30 fF, at which ICGx2
+       takes about 134 ps at TT against the 60 ps clock-pin limit, on all 14
+       macro clock pins.
+     - high
+     - Release 1.3. A macro gate wrapper of its own around a large gate.
+     - the clock-pin slew at the macro pins (``make clock-pins``) and
+       sign-off's slew check
+     - open (release 1.3)
+   * - DR-17
+     - XOR2xp5 and XNOR2xp5 become XOR2x1 and XNOR2x1, three sites wider. An
+       ECO that holds only cells of unchanged master lets legalization move
+       grown cells and their neighbours (88 of 322 in the test ban run R13),
+       and the ECO's frozen check, which keeps placement, fails.
+     - high
+     - In the flow. Legalization in the frozen flow keeps three free sites on
+       the right of every XOR2xp5 and XNOR2xp5, and the ECO puts every frozen
+       cell back in its place and locks it, swapped flops and widened cells
+       included; it stops if a widened cell has no room or a frozen cell
+       moved.
+     - the ECO's sign-off frozen check (R26: 527 cells resized, none
+       moved or added), the test ban run on those cells (R24)
+     - closed
+   * - DR-18
+     - Behind a gate the clock tree step finds no macro clock pin, and the
+       tree builder does not balance through a gate. ICGx2 at 30 fF takes
+       about 119 ps at SS against 45 ps for the leaf buffer, so the macros
+       are clocked about 74 ps late at SS and 29 ps late at FF, with about
+       1,200 more hold buffers.
+     - high
+     - Release 1.3. The macro gate takes the place of the leaf buffer that
+       drives the macro clock pin, its input on the nearest leaf of the
+       register tree.
+     - clock arrival and slew at the macro clock pins (``make clock-pins``),
+       setup on macro read paths at SS, the hold buffer count
+     - open (release 1.3)
+   * - DR-19
+     - Spare flops placed before stitching are chained like any other flop,
+       and fail the stitch if their clock is tied. Placed after it, the
+       floorplan check fails on flops on no chain.
+     - medium
+     - In the flow. Spares are placed after global placement and before the
+       chains are stitched; the spare flops are clocked from ``core_clk``,
+       take their data from the group's tie cell and are stitched like every
+       other flop.
+     - the floorplan check (all 26,383 scan flops, the 146 spare flops among
+       them, on the 8 chains), the scan shift through all 8 chains of both
+       netlists (R25, R26)
+     - closed
+   * - DR-20
+     - A 40 um grid over the 252.8 x 157.7 um die has 28 tiles: at a dozen
+       cells a group, 336 spares (0.36% of the cells), and a tile corner 40
+       um from its centre.
+     - medium
+     - In the flow. Tiles of at most 24 um (11 by 7 of 22.6 by 21.9 um), one
+       group of 12 in each tile with free room: 73 groups and 876 spare
+       cells, 0.93% of the placed cells.
+     - the floorplan check's spare count and reach (every placed cell within
+       16.7 um of a group), seen to fail on the placed layout with its spares
+       stripped
+     - closed
    * - RV-1
      - A victim segment in which every record is live, at map latency 60.
        ``rl`` carries 128 entries and then the end-of-segment marker, 129

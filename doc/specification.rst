@@ -867,7 +867,9 @@ The block has full scan in 8 chains, ``scan_in[7:0]`` to ``scan_out[7:0]``, with
   ``shift`` mode, with both clocks at 10 ns.
 * ``scan_en`` gets its own buffer tree.
 
-The routed run (R5) stitches 29,120 scan flops into eight chains of 3,640. Only
+In release 1.2 (R25) the chains hold 26,383 scan flops, the 146 spare flops
+among them (see Spare cells), in eight chains of 3,297 or 3,298. The routed
+run of release 1.0 (R5) stitched 29,120 scan flops into eight chains of 3,640. Only
 two strips hold ``apb_clk`` flops, so the block has 4 lockup latches. One load
 takes 3,640 shift cycles, 36.4 us at the shift clock. A scan shift simulation
 passes a pattern through every chain.
@@ -1052,45 +1054,88 @@ update. The update bans XOR2xp5, XNOR2xp5, every SLVT flop and ICGx1, and
 raises wire capacitance by 12% on M1 to M4 and by 8% on M5 to M7. A script
 writes the modified copy of the kit under ``build/`` at build time.
 
-This is the plan:
+The frozen design is closed on the kit as installed. Since release 1.2:
 
-* The frozen design already avoids every banned cell. XOR2xp5, XNOR2xp5,
-  ICGx1 and the SLVT flops, latches and clock gates are on the dont-use lists
-  of synthesis and of every repair step in the layout, and the clock-gate
-  wrapper instantiates ICGx2. The ECO then has no cell to swap for the ban and
-  only absorbs the capacitance increase.
+* Synthesis and every repair step of the layout bar only the cells the design
+  avoids for its own reasons: flops without a scan twin (``DFFHQx4``),
+  negative-edge flops, flops with asynchronous set and reset, latches other
+  than the lockup latch, and ICGx1, whose slew at a 20 fF gated group breaks
+  the 60 ps clock-pin limit. The clock-gate wrapper instantiates ICGx2. The
+  update's XOR2xp5, XNOR2xp5 and SLVT flops are used wherever the tools choose
+  them; none is forced in.
+* Legalization keeps three free sites on the right of every XOR2xp5 and
+  XNOR2xp5 (placement padding, ``flow/settings.tcl``), so that XOR2x1 and
+  XNOR2x1, three sites wider, fit where the small cells stand.
+* The repair after the clock trees and after global routing keeps 50 ps of
+  setup margin at SS and 5 ps of hold margin at FF.
 * The updated kit is written by ``flow/kit_update.py``. It finds the banned
   cells by their Liberty function, clock-gating attribute, flip-flop group,
   drive and flavour (26 cells in L, R and SL) and scales the capacitance
   columns of the extraction rules and the layer RC of the estimates.
-* The repair after the clock trees and after global routing keeps 50 ps of
-  setup margin at SS and 5 ps of hold margin at FF.
-* The ECO resizes cells and adds buffers in the free placement area, with
-  outline, pins and macro placement unchanged, and reports every instance it
-  changed (``make eco``). It has its own sign-off configuration,
-  ``signoff/p2l_engine_eco.toml``, with the same limits and the frozen database
-  as its start.
 
-We settled the hold margin from what the update moves. Extracted on the routed
-R8 database with the kit's rules and then with the updated ones
-(``make eco-estimate``), the worst setup slack at SS fell from +54.5 to
-+52.3 ps and the worst hold slack at FF rose from +2.8 to +4.6 ps, in both
-modes (``runs/r08_closure.rst``). Wire capacitance slows data paths more than the
-clock tree's short branches, so the update does not eat the hold margin. We
-keep 5 ps, which leaves the ECO a repair of a few cells. The plan's 10 ps cost
-about 2,000 delay cells in R5.
+The ECO (``make eco``, ``flow/eco.tcl``):
 
-The ECO on R8's database (R9) replaced no cell, resized one buffer on the one
-hold path under the margin and routed two nets again. Its sign-off with the
-updated extraction rules passes at +54.3 ps of setup at SS and +3.9 ps of hold
-at FF (``runs/r09_eco.rst``).
+* replaces every banned cell of the frozen netlist: an SLVT flop by the same
+  drive in LVT, which has the same footprint, and a smallest XOR or XNOR by
+  the next drive of its flavour;
+* extracts with the updated rules and repairs what then fails, to 10 ps of
+  setup margin at SS and 5 ps of hold margin at FF, by sizing and buffering
+  only;
+* puts every cell of the frozen design back in its frozen place and locks it,
+  the swapped flops and widened cells included, so that legalization places
+  only new cells; it stops if a widened cell has no room or a frozen cell
+  moved;
+* routes again every net whose pins changed, and writes the changed instances
+  by kind (``changed_instances.csv``, ``changed_summary.txt``).
 
-On the frozen database of release 1.1 the update moves setup at SS from +74.8
-to +59.4 ps and hold at FF from +5.1 to +6.0 ps (``make eco-estimate``, flow
-figures), so the ECO finds nothing to repair and changes no instance
-(``runs/r12_release_1_1.rst``). A run with a test ban of two kinds that the
+It has its own sign-off configuration, ``signoff/p2l_engine_eco.toml``, with
+the same limits, whose frozen check compares the ECO's layout with the frozen
+one and keeps logic, pins, pin order, outline and placement.
+
+On the frozen database of release 1.2 (R25) the frozen netlist holds 477
+smallest XOR and XNOR cells and 50 SLVT scan flops. The ECO (R26) replaced
+all 527 in place, moved no cell and added none; setup at SS went from +73.5
+ps (frozen, kit's rules) through +59.4 ps (frozen, updated rules) to +54.1 ps
+after the swaps, and hold at FF from +5.7 to +6.1 ps (flow figures,
+``runs/r22_release_1_2.rst``).
+
+Earlier releases barred the update's cells from the frozen design, so their
+ECO had nothing to swap: on release 1.1 it changed no instance, its layout
+equalled the frozen one, and its frozen check could not compare the two
+(``runs/r19_signoff_1_1.rst``). A run with a test ban of two kinds that the
 design uses replaced all 322 of their instances, kept the netlist equivalent
-and met timing (``runs/r13_test_ban.rst``).
+and met timing, but moved 92 of them with their neighbours
+(``runs/r13_test_ban.rst``).
+
+Spare cells
+===========
+
+The frozen layout carries spare cells for metal-only ECOs
+(``flow/spares.tcl``). They are placed after global placement and before the
+scan chains are stitched.
+
+* Grid: the core (248.508 x 153.360 um) is cut into 11 by 7 tiles of 22.6 by
+  21.9 um, the fewest tiles of at most 24 um a side. Each tile gets one group
+  at its free point nearest the tile's centre, 3 um clear of every macro halo
+  and of the core edge; a tile that lies wholly under macros gets none.
+* Group: two ``INVx2``, ``BUFx2``, ``BUFx4``, ``NAND2x1``, ``NOR2x1``,
+  ``AOI21x1``, ``OAI21x1``, ``XOR2x1``, ``AO22x1`` (the kit has no 2-input
+  mux cell; AO22 with one of the inverters serves as one) and two ``SDFHx1``
+  flops, all in RVT, with one ``TIELOx1``. No cell is one that the late kit
+  update bans.
+* Gates: every input on the group's tie cell, outputs open, dont_touch (with
+  the tie cell and its net), so repair neither removes nor sizes them.
+* Flops: clocked from ``core_clk`` and built into its tree, data input on the
+  tie cell, stitched into the chains like every other flop; not dont_touch,
+  since the clock tree builder stops at a dont_touch flop.
+* Names: ``spare_COLUMN_ROW_KIND``.
+
+Release 1.2 has 73 groups, 876 spare cells and 73 tie cells, 0.93% of the
+94,538 placed cells, and every placed cell is within 16.7 um of a group's
+centre (R25). The floorplan check counts the spares (0.8% to 1.2% of the
+placed cells), every kind in every group, their ties and clocks, and the reach
+(at most 24 um), and fails on a layout without them. The ECO keeps every spare
+in its place.
 
 RTL freeze
 ==========
