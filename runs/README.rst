@@ -35,6 +35,14 @@ R20    ea340b6     ECO OPEN,       +72.9 so   0          +5.7 so    0         0 
                    frozen (tool)  
 R21    8009d4c     release: PASS,  see rec.   n/a        n/a        n/a       n/a    n/a        `r19_signoff_1_1.rst`
                    ECO FAIL
+R22    df6610a     sign-off FAIL:  n/a        n/a        n/a        0         n/a    n/a        `r22_release_1_2.rst`
+                   crossings
+R23    3a0adf6     sign-off FAIL:  n/a        n/a        n/a        0         n/a    n/a        `r22_release_1_2.rst`
+                   crossings
+R24    3145908     ECO, test ban   +54.1      0          +6.1       0         0      n/a        `r22_release_1_2.rst`
+R25    3145908     sign-off PASS   +76.4 so   0          +5.2 so    0         0      21,622     `r22_release_1_2.rst`
+R26    3145908     ECO PASS        +68.6 so   0          +6.0 so    0         0      21,643     `r22_release_1_2.rst`
+R27    3107b94     release bars    see rec.   n/a        n/a        n/a       n/a    n/a        `r22_release_1_2.rst`
 =====  ==========  ==============  =========  =========  =========  ========  =====  =========  =========================
 
 Area is the standard-cell and macro area (synthesis), or the placed area with
@@ -52,4 +60,9 @@ design and its ECO on the outline derived from R16 (built at fe0e54e, signed
 off on 4003859 with the same design inputs; four checks timed out), and the test ban of R13 was run again on R17's
 database. R19 and R20 are the same design inputs built again from a clean
 checkout and signed off with ``--record`` and a longer time-out, and R21 the
-release bars on that build.
+release bars on that build. R22 to R27 are release 1.2 (spare cells, the frozen
+design on the installed kit, an ECO that replaces the banned cells in place):
+R22 and R23 record runs stopped on a scan-chain fault that ``crossings``
+found, R24 the test ban run on the cells the update widens, R25 and R26 the
+record of the frozen design and its ECO, and R27 the release bars on that
+build.

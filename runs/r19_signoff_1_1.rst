@@ -111,7 +111,7 @@ cycles (R16). The other units' cells are the sum of ``u_staging``,
 ``u_hazard``, ``u_validity``, ``u_apb``, ``u_output``, ``u_append`` and the
 top, unchanged from R8.
 
-Correction (R23)
+Correction (R25)
 ~~~~~~~~~~~~~~~~
 
 The paragraph above is wrong about the macros. Of their 69.4 mW only 30 mW
@@ -121,7 +121,7 @@ sign-off configuration adds to each macro instance. The other 39.4 mW is the
 macros' own power from their typical-only Liberty views, almost all of it
 clock-pin internal energy (1.345 pJ on each edge of each of the 14 clock
 pins, charged every cycle on free-running clocks), plus 1.4 mW of leakage.
-The breakdown by unit and kind of release 1.2's run R23
+The breakdown by unit and kind of release 1.2's run R25
 (``flow/power_breakdown.py``, ``runs/r22_release_1_2.rst``) shows the same
 split: 30.0 mW added and 38.0 mW of macro Liberty power besides the macros'
 leakage.
