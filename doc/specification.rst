@@ -1046,6 +1046,47 @@ own. For the IR analysis the macros are taken at 3 mW for each
 ``fakeregfile_64x64``, 30 mW in all. The standard cells take their power from
 the activity of the testbench's ``workload`` run.
 
+Power
+=====
+
+Power is sign-off's, on the testbench's ``workload`` run at TT with extracted
+parasitics: each instance's internal, switching and leakage power from its
+Liberty, and for each macro the specification's 3 mW (``fakeram_256x64``) or
+2 mW (``fakeregfile_128x64``, ``fakeregfile_64x64``) added by the sign-off
+configuration, 30 mW in all. The macros have typical-only views, so their
+figures are estimates.
+
+``make power-breakdown`` (``flow/power_breakdown.py``) splits a sign-off run's
+power by unit and by kind: the macro power added by the configuration; the
+macros' own Liberty power; the clock network (tree buffers and clock gates);
+sequential cells; combinational cells; and leakage. A cell without a unit in
+its name takes the unit of most of its named neighbours. The script stops if
+its sum misses the run's total by more than 0.5%.
+
+Release 1.2, frozen design (R25, mW)::
+
+    ==============  ======  ==============  ==============  ==============  ==============  ==============  ==============  =======
+    Unit            Cells   macro added     macro Liberty   clock network   sequential      combinational   leakage         Total
+    ==============  ======  ==============  ==============  ==============  ==============  ==============  ==============  =======
+    u_staging       12938   24.00           21.64           0.00            2.10            1.09            1.04            49.86
+    u_sorter        17584   4.00            10.94           0.00            3.27            1.02            0.27            19.50
+    u_validity      4479    2.00            5.43            0.00            1.54            0.48            0.13            9.58
+    u_merge         35637   0.00            0.00            0.00            3.57            2.08            0.03            5.68
+    u_hazard        12314   0.00            0.00            0.00            0.37            1.33            0.01            1.70
+    u_append        2686    0.00            0.00            0.00            0.51            0.19            0.00            0.69
+    u_apb           3620    0.00            0.00            0.00            0.51            0.01            0.00            0.52
+    u_output        2259    0.00            0.00            0.00            0.27            0.12            0.00            0.39
+    u_core_reset    28      0.00            0.00            0.00            0.01            0.00            0.00            0.01
+    u_apb_reset     6       0.00            0.00            0.00            0.00            0.00            0.00            0.00
+    (clock tree)    2958    0.00            0.00            6.92            0.00            0.00            0.02            6.94
+    (top)           40      0.00            0.00            0.00            0.00            0.00            0.00            0.00
+    all             94549   30.00           38.01           6.92            12.13           6.32            1.49            94.87
+    ==============  ======  ==============  ==============  ==============  ==============  ==============  ==============  =======
+
+The macros' own 38.0 mW is almost all clock-pin energy: their Liberty charges
+1.345 pJ on each edge of each of the 14 clock pins, enabled or not, and the
+clocks run free. That is the largest load after the configuration's 30 mW.
+
 Late kit update
 ===============
 
