@@ -186,6 +186,46 @@ def main():
           + ", ".join(f"{value} mW for each {name}" for name, value in sorted(macro_mw.items()))
           + f" ({macro_instances} macros); 'macro, Liberty' is the macros' own internal and switching "
           "power from their typical-only views, mostly clock-pin energy, an estimate.")
+    register_gating(rows, netlist, unit)
+
+
+def register_gating(rows, netlist, unit):
+    """Flops behind a clock gate and flops on the free-running tree, by unit: count and mW."""
+    driver = {}
+    for name, pins in netlist.items():
+        for pin, net in pins.items():
+            if pin in ('Y', 'GCLK', 'Q', 'QN'):
+                driver[net] = name
+    table = collections.defaultdict(lambda: [0, 0.0, 0, 0.0])
+    for name, pins in netlist.items():
+        if name not in rows or not SEQUENTIAL.match(rows[name][0]) or 'CLK' not in pins:
+            continue
+        source = driver.get(pins['CLK'])
+        for _ in range(40):
+            if source is None or source not in rows or rows[source][0].startswith('ICG'):
+                break
+            source = driver.get(netlist[source].get('A'))
+        gated = source is not None and source in rows and rows[source][0].startswith('ICG')
+        power = (rows[name][1] + rows[name][2]) * 1e3
+        entry = table[unit.get(name, '(top)')]
+        entry[0 if gated else 2] += 1
+        entry[1 if gated else 3] += power
+    print()
+    print("Registers behind a clock gate and on the free-running tree (internal and switching, mW)")
+    print()
+    width = [14, 10, 10, 10, 10]
+    print('  '.join('=' * w for w in width))
+    print('  '.join(h.ljust(w) for h, w in zip(['Unit', 'Gated', 'mW', 'Free', 'mW'], width)).rstrip())
+    print('  '.join('=' * w for w in width))
+    total = [0, 0.0, 0, 0.0]
+    for name in sorted(table, key=lambda n: -table[n][3]):
+        entry = table[name]
+        total = [a + b for a, b in zip(total, entry)]
+        print('  '.join(str(f).ljust(w) for f, w in zip(
+            [name, entry[0], f"{entry[1]:.2f}", entry[2], f"{entry[3]:.2f}"], width)).rstrip())
+    print('  '.join(str(f).ljust(w) for f, w in zip(
+        ['all', total[0], f"{total[1]:.2f}", total[2], f"{total[3]:.2f}"], width)).rstrip())
+    print('  '.join('=' * w for w in width))
 
 
 if __name__ == '__main__':
