@@ -42,7 +42,8 @@ R23    3a0adf6     sign-off FAIL:  n/a        n/a        n/a        0         n/
 R24    3145908     ECO, test ban   +54.1      0          +6.1       0         0      n/a        `r22_release_1_2.rst`
 R25    3145908     sign-off PASS   +76.4 so   0          +5.2 so    0         0      21,622     `r22_release_1_2.rst`
 R26    3145908     ECO PASS        +68.6 so   0          +6.0 so    0         0      21,643     `r22_release_1_2.rst`
-R27    3107b94     release bars    see rec.   n/a        n/a        n/a       n/a    n/a        `r22_release_1_2.rst`
+R27    3107b94     release PASS,   see rec.   n/a        n/a        n/a       n/a    n/a        `r22_release_1_2.rst`
+                   both
 =====  ==========  ==============  =========  =========  =========  ========  =====  =========  =========================
 
 Area is the standard-cell and macro area (synthesis), or the placed area with

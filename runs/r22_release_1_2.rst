@@ -45,7 +45,18 @@ Runs
   design and ECO, 59 minutes: both SIGNOFF PASS. ``runs/signoff.csv``
   recorded (3107b94).
 * R27: ``make signoff SIGNOFF_FLAGS=--release`` on the same build, commit
-  3107b94 (result below).
+  3107b94, 64 minutes::
+
+      SIGNOFF PASS p2l_engine: 29 passed; not applicable: frozen, antenna,
+        rebuilt, levels, faults
+      SIGNOFF PASS p2l_engine_eco: 30 passed; not applicable: antenna,
+        rebuilt, levels, faults
+      PASS  record       19 of 19 items passed (each configuration)
+      PASS  frozen       5 of 5 items passed (ECO)
+
+  The figures equalled R25's and R26's. The project's own checks passed again
+  on both layouts (floorplan, cells, X check, 24 of 24 scan shift cases on
+  each netlist).
 
 Results (R25, R26)
 ------------------
