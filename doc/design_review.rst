@@ -7,6 +7,9 @@ were given only the requirements and the plan. Each finding below comes with a
 concrete case that fails, worked through the plan step by step. DR-1 to DR-9
 came from the first review and DR-10 to DR-14 from the second, on the plan
 with the first review's fixes in it. DR-15 came from the protocol model.
+DR-16 to DR-20 came from a review, by one reader with only the requirements
+and the plan, of the plan's sections on the late kit update, spare cells and
+macro clock gating.
 RV-1 to RV-4 came from a review of the signed-off design (R7), and RV-5 to
 RV-10 from the review of the RV-1 format change, made from the specification
 and the change alone before the RTL. RV-11 to RV-14 came the same way from the
@@ -98,13 +101,16 @@ is in and its checks pass.
        ps earlier. A path with 40 ps of slack ends at -20 ps, or about -36 ps
        from an SLVT flop that becomes LVT.
      - high
-     - In the design. The clock gate is ICGx2, the banned cells are on the
-       dont-use lists of synthesis and layout repair, and repair keeps 50 ps
-       of setup margin at SS and 10 ps of hold margin at FF.
+     - In the design. The clock gate is ICGx2 (ICGx1 barred), and repair
+       keeps 50 ps of setup margin at SS and 10 ps of hold margin at FF.
+       Until release 1.1 the update's other cells were barred as well; since
+       release 1.2 the frozen design may hold them and the ECO swaps them.
      - Routed run R5 (setup +69.9 ps at SS, hold +5.5 ps at FF); the ECO on
        the late kit, R9 and R20 (hold +3.9 and +5.7 ps at FF, setup +54.3 and
-       +72.9 ps at SS, no banned cell). The hold repair margin at FF was cut
-       to 5 ps, since 10 ps cost 2,000 cells (``runs/r05_first_route.rst``)
+       +72.9 ps at SS, no banned cell), and R26 (527 banned cells swapped,
+       setup +68.6 ps at SS, hold +6.0 ps at FF). The hold repair margin at
+       FF was cut to 5 ps, since 10 ps cost 2,000 cells
+       (``runs/r05_first_route.rst``)
      - closed (with a 5 ps hold margin)
    * - DR-7
      - After two writes to CTRL both toggles are back at 0, and a core reset
@@ -416,7 +422,7 @@ is in and its checks pass.
      - closed
    * - RV-16
      - The ECO's replacement of banned cells had never replaced a cell, since
-       the frozen flow already avoids all 26 banned kinds.
+       the frozen flow then avoided all 26 banned kinds (until release 1.1).
      - medium
      - In the flow. ``make eco-ban-test`` runs the ECO on the frozen database
        with a test ban of kinds the design uses, in its own folder. With
