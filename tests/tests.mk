@@ -92,3 +92,5 @@ merge-test:
 	done; \
 	echo "merge-test $$(( $$(date +%s) - start )) s"; \
 	exit $$status
+
+include tests/macro_access/macro_access.mk
