@@ -5,6 +5,7 @@
     "rtl/p2l_sync.sv",
     "rtl/p2l_reset_sync.sv",
     "rtl/p2l_clock_gate.sv",
+    "rtl/p2l_macro_clock_gate.sv",
     "rtl/p2l_sram_256x64.sv",
     "rtl/p2l_sram_128x64_2p.sv",
     "rtl/p2l_sram_64x64_2p.sv",

@@ -544,6 +544,7 @@ module p2l_sorter
 
   p2l_sram_128x64_2p u_run0 (
     .clk           (clk),
+    .test_enable   (scan_en),
     .write_enable  (ram_write_enable[0]),
     .write_address (ram_write_address),
     .write_data    (ram_write_data),
@@ -554,6 +555,7 @@ module p2l_sorter
 
   p2l_sram_128x64_2p u_run1 (
     .clk           (clk),
+    .test_enable   (scan_en),
     .write_enable  (ram_write_enable[1]),
     .write_address (ram_write_address),
     .write_data    (ram_write_data),

@@ -445,22 +445,30 @@ module p2l_staging
   end
 
   // BANKS
-  p2l_sram_256x64 u_bank0 (.clk(clk), .chip_enable(bank_enable[0]), .write_enable(bank_write[0]),
-                           .address(bank_address[0]), .write_data(bank_data[0]), .read_data(bank_read_data[0]));
-  p2l_sram_256x64 u_bank1 (.clk(clk), .chip_enable(bank_enable[1]), .write_enable(bank_write[1]),
-                           .address(bank_address[1]), .write_data(bank_data[1]), .read_data(bank_read_data[1]));
-  p2l_sram_256x64 u_bank2 (.clk(clk), .chip_enable(bank_enable[2]), .write_enable(bank_write[2]),
-                           .address(bank_address[2]), .write_data(bank_data[2]), .read_data(bank_read_data[2]));
-  p2l_sram_256x64 u_bank3 (.clk(clk), .chip_enable(bank_enable[3]), .write_enable(bank_write[3]),
-                           .address(bank_address[3]), .write_data(bank_data[3]), .read_data(bank_read_data[3]));
-  p2l_sram_256x64 u_bank4 (.clk(clk), .chip_enable(bank_enable[4]), .write_enable(bank_write[4]),
-                           .address(bank_address[4]), .write_data(bank_data[4]), .read_data(bank_read_data[4]));
-  p2l_sram_256x64 u_bank5 (.clk(clk), .chip_enable(bank_enable[5]), .write_enable(bank_write[5]),
-                           .address(bank_address[5]), .write_data(bank_data[5]), .read_data(bank_read_data[5]));
-  p2l_sram_256x64 u_bank6 (.clk(clk), .chip_enable(bank_enable[6]), .write_enable(bank_write[6]),
-                           .address(bank_address[6]), .write_data(bank_data[6]), .read_data(bank_read_data[6]));
-  p2l_sram_256x64 u_bank7 (.clk(clk), .chip_enable(bank_enable[7]), .write_enable(bank_write[7]),
-                           .address(bank_address[7]), .write_data(bank_data[7]), .read_data(bank_read_data[7]));
+  p2l_sram_256x64 u_bank0 (.clk(clk), .test_enable(scan_en), .chip_enable(bank_enable[0]),
+                           .write_enable(bank_write[0]), .address(bank_address[0]), .write_data(bank_data[0]),
+                           .read_data(bank_read_data[0]));
+  p2l_sram_256x64 u_bank1 (.clk(clk), .test_enable(scan_en), .chip_enable(bank_enable[1]),
+                           .write_enable(bank_write[1]), .address(bank_address[1]), .write_data(bank_data[1]),
+                           .read_data(bank_read_data[1]));
+  p2l_sram_256x64 u_bank2 (.clk(clk), .test_enable(scan_en), .chip_enable(bank_enable[2]),
+                           .write_enable(bank_write[2]), .address(bank_address[2]), .write_data(bank_data[2]),
+                           .read_data(bank_read_data[2]));
+  p2l_sram_256x64 u_bank3 (.clk(clk), .test_enable(scan_en), .chip_enable(bank_enable[3]),
+                           .write_enable(bank_write[3]), .address(bank_address[3]), .write_data(bank_data[3]),
+                           .read_data(bank_read_data[3]));
+  p2l_sram_256x64 u_bank4 (.clk(clk), .test_enable(scan_en), .chip_enable(bank_enable[4]),
+                           .write_enable(bank_write[4]), .address(bank_address[4]), .write_data(bank_data[4]),
+                           .read_data(bank_read_data[4]));
+  p2l_sram_256x64 u_bank5 (.clk(clk), .test_enable(scan_en), .chip_enable(bank_enable[5]),
+                           .write_enable(bank_write[5]), .address(bank_address[5]), .write_data(bank_data[5]),
+                           .read_data(bank_read_data[5]));
+  p2l_sram_256x64 u_bank6 (.clk(clk), .test_enable(scan_en), .chip_enable(bank_enable[6]),
+                           .write_enable(bank_write[6]), .address(bank_address[6]), .write_data(bank_data[6]),
+                           .read_data(bank_read_data[6]));
+  p2l_sram_256x64 u_bank7 (.clk(clk), .test_enable(scan_en), .chip_enable(bank_enable[7]),
+                           .write_enable(bank_write[7]), .address(bank_address[7]), .write_data(bank_data[7]),
+                           .read_data(bank_read_data[7]));
 
   // READ PIPELINE
   // Beat descriptors follow the bank access: one cycle beside the bank input flops and one

@@ -173,6 +173,7 @@ module p2l_validity #(
 
   p2l_sram_64x64_2p u_tracking (
     .clk(clk),
+    .test_enable(scan_en),
     .write_enable(lookup_issue),
     .write_address(lookup_tag),
     .write_data({head_parity, head_slot, head_seq, head_lba}),
