@@ -61,25 +61,49 @@ report_stage "Before the tree"
 
 # MACRO CLOCK PINS
 # The tree builder gives the SRAMs a tree of their own, which clocked them far ahead of the
-# registers and cost hold buffers at every SRAM input. Their clock pins are taken off the
-# clock nets here and joined to the register tree's leaves once it stands.
+# registers and cost hold buffers at every SRAM input. Each macro clock pin is driven by its
+# own clock gate (p2l_macro_clock_gate), which the builder does not balance against the
+# registers, so the gates' clock pins are taken off the clock nets here and each gate is joined
+# to the nearest leaf of the register tree once it stands, in LVT. A pin still on a clock net itself is
+# taken off too, and gets a buffer of its own on the nearest leaf.
 set clock_ports {core_clk apb_clk}
 set clock_nets {}
 foreach port $clock_ports {
   dict set clock_nets [[$block findBTerm $port] getNet] $port
 }
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
 set macro_clock_pins {}
+set macro_gates {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {$net ne "NULL" && [dict exists $clock_nets $net]} {
+    if {$net eq "NULL" || ![$iterm isInputSignal]} continue
+    if {[dict exists $clock_nets $net]} {
       lappend macro_clock_pins [list $iterm [dict get $clock_nets $net]]
       $iterm disconnect
+      continue
     }
+    set driver [driver_of $net]
+    if {$driver eq ""} continue
+    set gate [$driver getInst]
+    if {![string match ICG* [[$gate getMaster] getName]]} continue
+    set gate_clock [[$gate findITerm CLK] getNet]
+    if {$gate_clock eq "NULL" || ![dict exists $clock_nets $gate_clock]} {
+      error "macro pin [$inst getName]/[[$iterm getMTerm] getName] is gated by [$gate getName], which is not on a clock port's net"
+    }
+    lappend macro_gates [list $gate $iterm [dict get $clock_nets $gate_clock]]
+    [$gate findITerm CLK] disconnect
   }
 }
-puts "Macro clock pins taken off the tree: [llength $macro_clock_pins]"
+puts "Macro clock pins taken off the tree: [llength $macro_clock_pins], macro clock gates: [llength $macro_gates]"
 
 # CLOCK TREES
 # Without a skew bound the builder spends skew on timing, which the port budgets do not allow.
@@ -98,14 +122,6 @@ puts "Tree built after [expr {[clock seconds] - $start}] s"
 proc iterm_location {iterm} {
   set box [$iterm getBBox]
   list [$box xCenter] [$box yCenter]
-}
-proc driver_of {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  return ""
 }
 
 # Leaves of the register tree: buffers that drive register clock pins and sit behind no
@@ -145,18 +161,16 @@ proc tree_leaves {} {
   return $leaves
 }
 
-# A macro clock pin loads as much as 50 register clock pins, so it gets a buffer of its own on
-# the nearest leaf net. Driven from the leaf's parent instead, it slowed a weak delay cell of the
-# trunk by 130 ps, and every register under it.
+# A macro clock pin loads as much as 50 register clock pins, so it gets a driver of its own on
+# the nearest leaf net: its clock gate, moved beside the pin, or else a buffer. Driven from the
+# leaf's parent instead, a macro pin slowed a weak delay cell of the trunk by 130 ps, and every
+# register under it.
 set macro_clock_buffer BUFx6f_ASAP7_75t
 set leaves [tree_leaves]
-set macro_buffers 0
-foreach entry $macro_clock_pins {
-  lassign $entry iterm port
-  lassign [iterm_location $iterm] x y
+proc nearest_leaf {port x y} {
   set best ""
   set best_distance 0
-  foreach leaf [dict get $leaves $port] {
+  foreach leaf [dict get $::leaves $port] {
     lassign $leaf inst leaf_x leaf_y
     set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
     if {$best eq "" || $distance < $best_distance} {
@@ -164,6 +178,13 @@ foreach entry $macro_clock_pins {
       set best_distance $distance
     }
   }
+  list $best $best_distance
+}
+set macro_buffers 0
+foreach entry $macro_clock_pins {
+  lassign $entry iterm port
+  lassign [iterm_location $iterm] x y
+  lassign [nearest_leaf $port $x $y] best best_distance
   set leaf_net [[$best findITerm Y] getNet]
   $iterm connect $leaf_net
   set pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
@@ -175,7 +196,24 @@ foreach entry $macro_clock_pins {
   puts [format "Macro pin %s on %s, %.1f um from its leaf buffer" $pin [$leaf_net getName] \
     [expr {double($best_distance) / $dbu}]]
 }
-puts "Macro clock buffers: $macro_buffers"
+foreach entry $macro_gates {
+  lassign $entry gate iterm port
+  lassign [iterm_location $iterm] x y
+  lassign [nearest_leaf $port $x $y] best best_distance
+  set leaf_net [[$best findITerm Y] getNet]
+  [$gate findITerm CLK] connect $leaf_net
+  # The gate's LVT twin, which has the same footprint and pins, is the fastest
+  set twin [[ord::get_db] findMaster [regsub {_[A-Z]+$} [[$gate getMaster] getName] _L]]
+  if {$twin eq "NULL"} {
+    error "no LVT twin of [[$gate getMaster] getName]"
+  }
+  $gate swapMaster $twin
+  $gate setLocation $x $y
+  $gate setPlacementStatus PLACED
+  puts [format "Macro gate %s for %s/%s on %s, %.1f um from its leaf buffer" [$gate getName] \
+    [[$iterm getInst] getName] [[$iterm getMTerm] getName] [$leaf_net getName] [expr {double($best_distance) / $dbu}]]
+}
+puts "Macro clock buffers: $macro_buffers, macro clock gates on leaves: [llength $macro_gates]"
 
 # A clock whose port still drives registers directly got no tree, so it gets a buffer
 set clock_port_buffer BUFx12f_ASAP7_75t_L
