@@ -40,6 +40,13 @@ foreach inst [lsort $macros] {
     set driver [get_full_name [lindex [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"] 0]]
     lappend macro_arrivals $arrival
     lappend lines [format "  %-40s arrival %6.1f  slew %5.1f  driven by %s" $inst/$name $arrival $slew $driver]
+    # A clock gate's enable is timed against the gate's own clock pin
+    set gate [file dirname $driver]
+    set enable [get_pins -quiet $gate/ENA]
+    if {$enable ne ""} {
+      lappend lines [format "  %-40s enable setup slack %6.1f  hold slack %6.1f" "" \
+        [get_property $enable slack_max] [get_property $enable slack_min]]
+    }
   }
 }
 set register_arrivals {}
