@@ -463,21 +463,32 @@ Wrappers
    * - Wrapper
      - Contents
    * - ``p2l_sram_256x64``
-     - ``fakeram_256x64``, one port, read data registered in the macro
+     - ``fakeram_256x64``, one port, read data registered in the macro; its
+       clock gated by ``chip_enable``
    * - ``p2l_sram_128x64_2p``
      - ``fakeregfile_128x64``, one write and one read port, mask tied to all
-       ones
+       ones; ``wclk`` gated by ``write_enable`` and ``rclk`` by
+       ``read_enable``
    * - ``p2l_sram_64x64_2p``
      - ``fakeregfile_64x64``, as above with 6-bit addresses
    * - ``p2l_clock_gate``
      - ``ICGx2_ASAP7_75t_R``, test enable on ``scan_en``
+   * - ``p2l_macro_clock_gate``
+     - ``ICGx6p67DC_ASAP7_75t_R`` for one macro clock pin, test enable on
+       ``scan_en``; the layout takes its LVT twin
    * - ``p2l_sync``
      - two flops with a synchronous clear
    * - ``p2l_reset_sync``
      - three flops, active-low pin to active-high reset, assertion and release
        both sampled
 
-No word of a two-port RAM is read in the cycle it is written. The library has
+No word of a two-port RAM is read in the cycle it is written. Each macro
+clock pin has a gate of its own, enabled by that cycle's access, since the
+macros' Liberty charges clock-pin energy on every edge, enabled or not (see
+Power). A macro clock pin with its wire is about 30 fF, at which ICGx2 takes
+134 ps at TT against the 60 ps clock-pin limit; ICGx6p67DC takes 43 ps in RVT
+and less in LVT. The macro models act only when enabled and hold their read
+data otherwise, so gating changes no function. The library has
 no asynchronous flops, so the reset synchronizer samples assertion as well as
 release. ICGx1 is not used, because with a gated group of 20 fF its output slew
 breaks the 60 ps clock-pin limit.
@@ -1025,9 +1036,14 @@ only the APB half of the slice, 374 flops in the routed run. Clock gates are
 ``ICGx2_ASAP7_75t_R`` or larger. The trees are built with a skew bound of 30 ps
 and a slew bound of 60 ps on M4 to M7, because the port budgets include clock
 latency and leave no room for skew spent on timing. The SRAM clock pins are
-hung on the register tree, each behind its own buffer on the nearest leaf net.
-A tree of their own clocked them far ahead of the registers and cost hold
-buffers at every SRAM input.
+hung on the register tree: each macro clock gate is taken off the clock net
+before the tree is built, then joined to the nearest leaf net and placed
+beside its macro pin in place of the leaf buffer that drove the pin in release
+1.2, and swapped for its LVT twin. A tree of their own clocked the SRAMs far
+ahead of the registers and cost hold buffers at every SRAM input; behind a
+gate the tree builder would not balance them at all. ``make clock-pins``
+reports each macro clock pin's arrival and slew against the registers, and
+each gate's enable slack, one corner a session.
 
 Power grid
 ==========
@@ -1086,6 +1102,8 @@ Release 1.2, frozen design (R25, mW)::
 The macros' own 38.0 mW is almost all clock-pin energy: their Liberty charges
 1.345 pJ on each edge of each of the 14 clock pins, enabled or not, and the
 clocks run free. That is the largest load after the configuration's 30 mW.
+
+.. include:: macro_gating_estimate.rst
 
 Late kit update
 ===============
@@ -1197,3 +1215,8 @@ failing test, and its run record names it.
   cycles a segment for some keys (RV-12). This change was reviewed from the
   specification and the change alone after its RTL was first written
   (RV-19 to RV-34).
+* Release 1.3 gates each macro clock pin in its SRAM wrapper by that cycle's
+  access, because the power breakdown of release 1.2 (R25) put 38.0 mW of the
+  94.9 mW in the macros' own clock pins. The change touches only the three
+  wrappers, a new gate wrapper and the ports that carry ``scan_en`` to them;
+  the locked testbench passes unchanged.

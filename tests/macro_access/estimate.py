@@ -331,7 +331,7 @@ def main():
     macro_rows.append([f"all {len(by_macro)} macros", "", mw(total["now"]), mw(total["gated"]),
                        mw(total["gate"], 3), mw(total["leakage"], 3)])
     out.append(table([28, 22, 13, 13, 12, 12],
-                     ["Macro", "Enabled (%)", "Clock pins now (mW)", "Clock pins gated (mW)", "Gates (mW)",
+                     ["Macro", "Enabled (%)", "Clock pins free-running (mW)", "Clock pins gated (mW)", "Gates (mW)",
                       "Leakage (mW)"], macro_rows) + "\n")
     summary = [
         ["macro clock pins", mw(total["now"]), mw(total["gated"])],
@@ -342,7 +342,7 @@ def main():
          mw(total["now"] + total["net_now"] + total["leakage"]),
          mw(total["gated"] + total["net_gated"] + total["gate"] + total["leakage"])],
     ]
-    out.append(table([50, 25, 25], ["At TT on the workload", "Now (mW)", "Gated (mW)"], summary) + "\n")
+    out.append(table([50, 25, 25], ["At TT on the workload", "Free-running (mW)", "Gated (mW)"], summary) + "\n")
     by_value = {}
     for cell, value in sorted(added.items()):
         by_value.setdefault(value, []).append(f"``{cell}``")
@@ -365,7 +365,7 @@ def main():
     for cell in COMPARED:
         tt, ss = gate_figures[(cell, "TT")], gate_figures[(cell, "SS")]
         figure_rows.append([f"``{cell}``" + (" (chosen)" if cell == GATE else "")] + arc_cells(tt, ss))
-    figure_rows.append([f"``{LEAF_BUFFER}`` (macro clock buffer now)"]
+    figure_rows.append([f"``{LEAF_BUFFER}`` (macro clock buffer of release 1.2)"]
                        + arc_cells(buffer_figures["TT"], buffer_figures["SS"]))
     out.append(table([34, 16, 16, 16, 16],
                      ["Cell", "TT transition rise / fall (ps)", "TT delay rise / fall (ps)",
@@ -380,8 +380,8 @@ def main():
     text = (f"``{GATE}`` meets the limit with {(limit - chosen['rise_transition']) * 1e12:.0f} ps to spare "
             f"and reaches it only at {gate_limit_load * 1e15:.0f} fF. ")
     if faster:
-        text += ("Its delay is below that of the buffer that drives the macro clock pin now, at TT and SS, so "
-                 "the gate in the buffer's place clocks the macro no later than today. ")
+        text += ("Its delay is below that of the buffer that drove the macro clock pin in release 1.2, at TT and SS, so "
+                 "the gate in the buffer's place clocks the macro no later than that buffer did. ")
     text += f"{' and '.join(failing)} exceed the limit at this load"
     text += (f", and {' and '.join(narrow)} meets it by less than 5 ps, which leaves nothing for the wire."
              if narrow else ".")
