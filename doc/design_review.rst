@@ -210,10 +210,12 @@ is in and its checks pass.
        takes about 134 ps at TT against the 60 ps clock-pin limit, on all 14
        macro clock pins.
      - high
-     - Release 1.3. A macro gate wrapper of its own around a large gate.
-     - the clock-pin slew at the macro pins (``make clock-pins``) and
-       sign-off's slew check
-     - open (release 1.3)
+     - In the design. A macro gate wrapper of its own,
+       ``p2l_macro_clock_gate``, around ICGx6p67DC (43 ps at 30 fF at TT in
+       RVT), which the layout swaps for its LVT twin.
+     - ``make clock-pins`` on R28's layout (worst macro clock-pin slew 27.4
+       ps at TT, 34.5 ps in release 1.2), sign-off's slew check (R28, R29)
+     - closed
    * - DR-17
      - XOR2xp5 and XNOR2xp5 become XOR2x1 and XNOR2x1, three sites wider. An
        ECO that holds only cells of unchanged master lets legalization move
@@ -235,12 +237,17 @@ is in and its checks pass.
        are clocked about 74 ps late at SS and 29 ps late at FF, with about
        1,200 more hold buffers.
      - high
-     - Release 1.3. The macro gate takes the place of the leaf buffer that
-       drives the macro clock pin, its input on the nearest leaf of the
-       register tree.
-     - clock arrival and slew at the macro clock pins (``make clock-pins``),
-       setup on macro read paths at SS, the hold buffer count
-     - open (release 1.3)
+     - In the flow. Before the tree is built each macro gate's clock pin is
+       taken off the clock net; afterwards it is joined to the nearest leaf
+       of the register tree and the gate placed beside its macro pin, in
+       place of the leaf buffer of release 1.2.
+     - ``make clock-pins`` on R28's layout: macros clocked +59.9 ps after the
+       registers' mean at SS and +27.5 ps at FF, against +66.7 and +28.3 ps
+       in release 1.2; hold buffers at macro inputs 25 against 29. Setup on
+       macro read paths at SS in sign-off's slack check (R28, R29). The
+       layout has 11,993 hold buffers against 7,784, almost all on scan-in
+       paths of gated register groups (``runs/r28_release_1_3.rst``)
+     - closed
    * - DR-19
      - Spare flops placed before stitching are chained like any other flop,
        and fail the stitch if their clock is tied. Placed after it, the
