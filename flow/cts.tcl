@@ -215,6 +215,27 @@ foreach entry $macro_gates {
 }
 puts "Macro clock buffers: $macro_buffers, macro clock gates on leaves: [llength $macro_gates]"
 
+# A gate's clock pin and its wire to the macro load a leaf as much as several registers: a
+# BUFx3 leaf with 14 registers and both gates of the tracking RAM gave 70 ps of clock-pin slew
+# at TT. A leaf that takes a gate gets at least the drive of the leaf buffers it replaces.
+set leaf_min_drive 6
+set upsized 0
+foreach entry $macro_gates {
+  lassign $entry gate iterm port
+  set leaf [[[$gate findITerm CLK] getNet] getName]
+  set driver [[driver_of [$block findNet $leaf]] getInst]
+  set master [[$driver getMaster] getName]
+  if {![regexp {^BUFx(\d+)(f?)_ASAP7_75t_(\w+)$} $master -> drive fast flavour] || $drive >= $leaf_min_drive} continue
+  set stronger [[ord::get_db] findMaster BUFx${leaf_min_drive}f_ASAP7_75t_$flavour]
+  if {$stronger eq "NULL"} {
+    error "no BUFx${leaf_min_drive}f in flavour $flavour for leaf $leaf"
+  }
+  $driver swapMaster $stronger
+  incr upsized
+  puts "Leaf buffer [$driver getName] on $leaf: $master to [$stronger getName]"
+}
+puts "Leaf buffers upsized for macro gates: $upsized"
+
 # A clock whose port still drives registers directly got no tree, so it gets a buffer
 set clock_port_buffer BUFx12f_ASAP7_75t_L
 foreach port $clock_ports {
@@ -306,6 +327,9 @@ foreach pin [all_registers -clock_pins] {
   }
 }
 puts "Worst clock-pin slew at tt: $worst_slew ps at $worst_pin (limit $clock_pin_slew_limit)"
+if {$worst_slew > $clock_pin_slew_limit} {
+  error "clock-pin slew at tt of $worst_slew ps at $worst_pin is over the limit of $clock_pin_slew_limit ps"
+}
 
 write_db $layout_dir/4_cts.odb
 write_def $layout_dir/4_cts.def
