@@ -187,6 +187,7 @@ def main():
           + f" ({macro_instances} macros); 'macro, Liberty' is the macros' own internal and switching "
           "power from their typical-only views, mostly clock-pin energy, an estimate.")
     register_gating(rows, netlist, unit)
+    macro_table(rows, macro_mw)
 
 
 def register_gating(rows, netlist, unit):
@@ -225,6 +226,24 @@ def register_gating(rows, netlist, unit):
             [name, entry[0], f"{entry[1]:.2f}", entry[2], f"{entry[3]:.2f}"], width)).rstrip())
     print('  '.join(str(f).ljust(w) for f, w in zip(
         ['all', total[0], f"{total[1]:.2f}", total[2], f"{total[3]:.2f}"], width)).rstrip())
+    print('  '.join('=' * w for w in width))
+
+
+def macro_table(rows, macro_mw):
+    """Each macro's own Liberty power and the power the configuration adds, mW."""
+    print()
+    print("Macros: own Liberty power (internal, switching, leakage) and the configuration's addition, mW")
+    print()
+    width = [30, 20, 9, 9, 9, 9]
+    print('  '.join('=' * w for w in width))
+    print('  '.join(h.ljust(w) for h, w in zip(['Instance', 'Macro', 'Internal', 'Switch', 'Leakage', 'Added'],
+                                               width)).rstrip())
+    print('  '.join('=' * w for w in width))
+    for name in sorted(name for name, row in rows.items() if row[0] in macro_mw):
+        master, internal, switching, leakage, _ = rows[name]
+        print('  '.join(str(f).ljust(w) for f, w in zip(
+            [name, master, f"{internal * 1e3:.2f}", f"{switching * 1e3:.2f}", f"{leakage * 1e3:.2f}",
+             f"{macro_mw[master]:.1f}"], width)).rstrip())
     print('  '.join('=' * w for w in width))
 
 
