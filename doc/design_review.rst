@@ -213,8 +213,8 @@ is in and its checks pass.
      - In the design. A macro gate wrapper of its own,
        ``p2l_macro_clock_gate``, around ICGx6p67DC (43 ps at 30 fF at TT in
        RVT), which the layout swaps for its LVT twin.
-     - ``make clock-pins`` on R28's layout (worst macro clock-pin slew 27.4
-       ps at TT, 34.5 ps in release 1.2), sign-off's slew check (R28, R29)
+     - ``make clock-pins`` on R29's layout (worst macro clock-pin slew 27.8
+       ps at TT, 34.5 ps in release 1.2), sign-off's slew check (R29, R30)
      - closed
    * - DR-17
      - XOR2xp5 and XNOR2xp5 become XOR2x1 and XNOR2x1, three sites wider. An
@@ -241,11 +241,11 @@ is in and its checks pass.
        taken off the clock net; afterwards it is joined to the nearest leaf
        of the register tree and the gate placed beside its macro pin, in
        place of the leaf buffer of release 1.2.
-     - ``make clock-pins`` on R28's layout: macros clocked +59.9 ps after the
-       registers' mean at SS and +27.5 ps at FF, against +66.7 and +28.3 ps
-       in release 1.2; hold buffers at macro inputs 25 against 29. Setup on
-       macro read paths at SS in sign-off's slack check (R28, R29). The
-       layout has 11,993 hold buffers against 7,784, almost all on scan-in
+     - ``make clock-pins`` on R29's layout: macros clocked +46.2 ps after the
+       registers' mean at SS and +20.9 ps at FF, against +66.7 and +28.3 ps
+       in release 1.2; hold buffers at macro inputs 23 against 29. Setup on
+       macro read paths at SS in sign-off's slack check (R29, R30). The
+       layout has 11,869 hold buffers against 7,784, almost all on scan-in
        paths of gated register groups (``runs/r28_release_1_3.rst``)
      - closed
    * - DR-19

@@ -1039,7 +1039,10 @@ latency and leave no room for skew spent on timing. The SRAM clock pins are
 hung on the register tree: each macro clock gate is taken off the clock net
 before the tree is built, then joined to the nearest leaf net and placed
 beside its macro pin in place of the leaf buffer that drove the pin in release
-1.2, and swapped for its LVT twin. A tree of their own clocked the SRAMs far
+1.2, and swapped for its LVT twin. A leaf that takes a gate is given at
+least a BUFx6f, since a gate's clock pin with its wire to the macro loads the
+leaf like several registers, and the stage stops on any clock-pin slew over
+60 ps at TT. A tree of their own clocked the SRAMs far
 ahead of the registers and cost hold buffers at every SRAM input; behind a
 gate the tree builder would not balance them at all. ``make clock-pins``
 reports each macro clock pin's arrival and slew against the registers, and
