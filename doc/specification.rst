@@ -1108,6 +1108,14 @@ clocks run free. That is the largest load after the configuration's 30 mW.
 
 .. include:: macro_gating_estimate.rst
 
+Measured on the layout of release 1.3 (R29, frozen design), the macros' own
+clock-pin power is 16.15 mW against 16.05 mW expected, and the whole block
+draws 73.52 mW on the workload at TT (the ECO, R30: 73.95 mW), against 94.87
+mW in release 1.2 (R25) and the 73.2 mW that the estimate predicts. The
+0.3 mW gap is mostly the clock network, whose tree came out with more cells
+(``runs/r28_release_1_3.rst``). The specification's power target for the
+workload at TT is at most 80 mW.
+
 Late kit update
 ===============
 

@@ -44,6 +44,11 @@ R25    3145908     sign-off PASS   +76.4 so   0          +5.2 so    0         0 
 R26    3145908     ECO PASS        +68.6 so   0          +6.0 so    0         0      21,643     `r22_release_1_2.rst`
 R27    3107b94     release PASS,   see rec.   n/a        n/a        n/a       n/a    n/a        `r22_release_1_2.rst`
                    both
+R28    41a3db0     sign-off FAIL:  n/a        n/a        n/a        0         n/a    n/a        `r28_release_1_3.rst`
+                   ECO slew
+R29    25b7bee     sign-off PASS   +81.9 so   0          +4.9 so    0         0      22,018     `r28_release_1_3.rst`
+R30    25b7bee     ECO PASS        +69.6 so   0          +5.4 so    0         0      22,039     `r28_release_1_3.rst`
+R31    6273700     release bars    see rec.   n/a        n/a        n/a       n/a    n/a        `r28_release_1_3.rst`
 =====  ==========  ==============  =========  =========  =========  ========  =====  =========  =========================
 
 Area is the standard-cell and macro area (synthesis), or the placed area with
@@ -66,4 +71,6 @@ design on the installed kit, an ECO that replaces the banned cells in place):
 R22 and R23 record runs stopped on a scan-chain fault that ``crossings``
 found, R24 the test ban run on the cells the update widens, R25 and R26 the
 record of the frozen design and its ECO, and R27 the release bars on that
-build.
+build. R28 to R31 are release 1.3 (macro clock gating): R28 a record run
+stopped on a clock-pin slew fault of the ECO, R29 and R30 the record of the
+frozen design and its ECO, and R31 the release bars on that build.
