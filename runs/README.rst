@@ -48,7 +48,8 @@ R28    41a3db0     sign-off FAIL:  n/a        n/a        n/a        0         n/
                    ECO slew
 R29    25b7bee     sign-off PASS   +81.9 so   0          +4.9 so    0         0      22,018     `r28_release_1_3.rst`
 R30    25b7bee     ECO PASS        +69.6 so   0          +5.4 so    0         0      22,039     `r28_release_1_3.rst`
-R31    6273700     release bars    see rec.   n/a        n/a        n/a       n/a    n/a        `r28_release_1_3.rst`
+R31    6273700     release PASS,   see rec.   n/a        n/a        n/a       n/a    n/a        `r28_release_1_3.rst`
+                   both
 =====  ==========  ==============  =========  =========  =========  ========  =====  =========  =========================
 
 Area is the standard-cell and macro area (synthesis), or the placed area with

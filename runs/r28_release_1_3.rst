@@ -25,8 +25,7 @@ Runs
   stops on a clock-pin slew over 60 ps at TT. The run was stopped after 59
   minutes; every other check that had finished passed.
 * R29 and R30: ``make signoff SIGNOFF_FLAGS=--record`` on 25b7bee, frozen
-  design and ECO, built at ``THREADS=4``.
-  66 minutes::
+  design and ECO, built at ``THREADS=4``, 66 minutes::
 
       SIGNOFF PASS p2l_engine: 28 passed; not applicable: frozen, antenna,
         rebuilt, levels, faults, record
@@ -41,8 +40,17 @@ Runs
   The project's own checks passed on both layouts (floorplan with the spares,
   cells, X check, 24 of 24 scan shift cases on each netlist).
   ``runs/signoff.csv`` recorded (6273700).
-* R31: ``make signoff SIGNOFF_FLAGS=--release`` on the same build.
-  Running when this record was written.
+* R31: ``make signoff SIGNOFF_FLAGS=--release`` on the same build, commit
+  6273700, 62 minutes::
+
+      SIGNOFF PASS p2l_engine: 29 passed; not applicable: frozen, antenna,
+        rebuilt, levels, faults
+      SIGNOFF PASS p2l_engine_eco: 30 passed; not applicable: antenna,
+        rebuilt, levels, faults
+      PASS  record       19 of 19 items passed (each configuration)
+
+  The project's own checks passed again on both layouts (24 of 24 scan shift
+  cases on each netlist).
 
 Before the layout, the macro accesses of the workload run were counted
 (``make macro-access``): 24.8% of cycles for each staging bank, 49.8% for each
@@ -177,6 +185,30 @@ placement and the clock tree came out differently, and the skew between
 adjacent flops of a chain across clock gates with it. The cause was not
 traced further; it costs area (about 4,100 cells) and some power on the
 scan-in nets, and no target.
+
+Surviving mutants
+-----------------
+
+The mutant check of R31 (``mutants.csv`` of the frozen design's run) left
+four of the 30 mutants of the whole design alive, and one of the 20 control
+mutants (a second control mutant was proved equivalent)::
+
+    7    rtl/p2l_apb_counters.sv:102  core reset stuck at 0 in the clear of
+         one counter snapshot word (g_snapshot[6].held)
+    17   rtl/p2l_sync.sv:11  first stage of the control acknowledge
+         synchronizer inverted
+    20   rtl/p2l_macro_clock_gate.sv:11  the clock of staging bank 7's macro
+         gate inverted
+    28   rtl/p2l_merge.sv:119  bit 3 of a tag's run count stuck in the merge
+         tree's run bookkeeping
+    110  rtl/p2l_sorter.sv:519  (control) run count advanced on every write
+         start
+
+Number 20 is new in release 1.3: with the gate's clock inverted the bank is
+clocked on the falling edge, and in a simulation without delays its inputs
+are as stable then as at the rising edge, so no run can see it; only timing
+would. The testbench is locked, and no test outside it was added for these;
+they stay listed as misses.
 
 Not checked
 -----------
