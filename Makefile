@@ -1,6 +1,8 @@
 # Build of p2l_engine from RTL to the hand-off views
 
-THREADS ?= 8
+# The layout repeats exactly only at one thread count, so the default is the count that the
+# release is signed at: a plain make signoff rebuilds the signed layout
+THREADS ?= 4
 export FLOW_HOME ?= /opt/orfs/flow
 export PDK_ROOT ?= /opt/pdk
 
@@ -55,7 +57,7 @@ ci:
 # Whole sign-off of the frozen design and of its ECO, side by side, each followed by the
 # project's own checks. SIGNOFF_FLAGS passes --record or --release. Outside CI.
 SIGNOFF_FLAGS ?=
-OWN_CHECKS := check-floorplan check-cells x-check
+OWN_CHECKS := check-floorplan check-floorplan-final check-cells x-check equiv-final
 ECO_CHECKS := check-floorplan-eco check-cells-eco
 
 signoff: build/layout/final.gds build/eco/eco.gds build/eco/reports/summary.rpt

@@ -254,6 +254,9 @@ foreach port $clock_ports {
   }
 }
 
+# SCAN CHAINS IN THE ORDER OF THE TREE
+source $flow_dir/scan_reorder.tcl
+
 # Repair must not resize tree cells. It once turned a trunk buffer into a delay cell for hold,
 # which put 130 ps of skew on a port register.
 set tree_cells {}
@@ -290,10 +293,11 @@ report_cts -out_file ${report}_tree.rpt
 
 # REPAIR
 # The setup and hold margins are kept for the late kit update, whose ECO must close without
-# moving macros, pins or the outline. A 10 ps hold margin cost 2,000 delay cells, pushed the
-# block over 100,000 cells and left the routed hold slack only 0.9 ps better than 5 ps does.
+# moving macros, pins or the outline. With the chains ordered by position, a 10 ps hold
+# margin cost 2,000 delay cells, most of them on scan inputs; with the chains in the order of
+# the tree the margin is the 10 ps that the plan keeps for the update.
 set setup_margin 50                        ;# at ss
-set hold_margin 5                          ;# at ff
+set hold_margin 10                         ;# at ff
 repair_design
 report_stage "After repair_design"
 repair_timing -setup_margin $setup_margin -hold_margin $hold_margin

@@ -8,7 +8,8 @@ export LAYOUT_THREADS := $(THREADS)
 FLOORPLAN_INPUTS := build/synth/p2l_engine.v constraints/p2l_engine_func.sdc \
   flow/settings.tcl flow/floorplan.tcl flow/scan_insert.tcl
 PDN_INPUTS := flow/settings.tcl flow/pdn.tcl
-PLACE_INPUTS := constraints/p2l_engine_func.sdc flow/settings.tcl flow/place.tcl flow/spares.tcl flow/scan_stitch.tcl
+PLACE_INPUTS := constraints/p2l_engine_func.sdc flow/settings.tcl flow/place.tcl flow/spares.tcl flow/scan_common.tcl \
+  flow/scan_stitch.tcl
 
 .PHONY: floorplan pdn place picture check-floorplan
 
@@ -61,8 +62,18 @@ check-floorplan: $(LAYOUT_DIR)/3_place.odb
 	  { grep -E "^(FAIL|check)" $(LAYOUT_LOGS)/check_floorplan.log; exit 1; }
 	@grep -E "^(ok|check)" $(LAYOUT_LOGS)/check_floorplan.log
 
+# The same check on the routed design, whose chains the clock tree stage ordered again
+check-floorplan-final: $(LAYOUT_DIR)/final.def
+	P2L_CHECK_DEF=$(LAYOUT_DIR)/final.def \
+	  $(OPENROAD) -no_init -exit flow/check_floorplan.tcl > $(LAYOUT_LOGS)/check_floorplan_final.log 2>&1 || \
+	  { grep -E "^(FAIL|check)" $(LAYOUT_LOGS)/check_floorplan_final.log; exit 1; }
+	@grep -E "^(ok|check)" $(LAYOUT_LOGS)/check_floorplan_final.log
+
+.PHONY: check-floorplan-final
+
 # CLOCK TREE
-CTS_INPUTS := constraints/p2l_engine_func.sdc flow/settings.tcl flow/cts.tcl tools/hooks/cts.tcl
+CTS_INPUTS := constraints/p2l_engine_func.sdc flow/settings.tcl flow/cts.tcl tools/hooks/cts.tcl \
+  flow/scan_common.tcl flow/scan_reorder.tcl
 
 $(LAYOUT_DIR)/cts.sha: $(CTS_INPUTS) FORCE
 	$(call stamp,$@,$(CTS_INPUTS))
@@ -143,3 +154,17 @@ $(LAYOUT_DIR)/reports/clock_pins_%.rpt: $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/fi
 clock-pins: $(CLOCK_PIN_REPORTS)
 
 .PHONY: clock-pins
+
+# HOLD BUFFERS AND SCAN LINKS
+# Hold buffers by the path they repair, scan links by clock leaf and gate, and the registers'
+# clock arrivals, on the routed frozen design; one session a corner
+HOLD_TRACE_REPORTS := $(foreach corner,FF SS,$(LAYOUT_DIR)/reports/hold_trace_$(corner).rpt)
+
+$(LAYOUT_DIR)/reports/hold_trace_%.rpt: $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.spef flow/hold_trace.tcl
+	P2L_TRACE_DB=$(LAYOUT_DIR)/final.odb P2L_TRACE_SPEF=$(LAYOUT_DIR)/final.spef P2L_TRACE_CORNER=$* P2L_TRACE_REPORT=$@ \
+	  $(call layout,flow/hold_trace.tcl,$(LAYOUT_LOGS)/hold_trace_$*.log)
+	@cat $@
+
+hold-trace: $(HOLD_TRACE_REPORTS)
+
+.PHONY: hold-trace

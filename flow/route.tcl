@@ -44,7 +44,7 @@ file mkdir $layout_dir/reports
 set report $layout_dir/reports/5_route
 
 set setup_margin 50                        ;# at ss
-set hold_margin 5                          ;# at ff
+set hold_margin 10                         ;# at ff, as in the clock tree stage
 set route_time_limit 2700                  ;# seconds of detailed routing
 set route_options {}
 set hook $root_dir/tools/hooks/route.tcl

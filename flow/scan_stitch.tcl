@@ -1,108 +1,9 @@
-set block [ord::get_db_block]
-set db [ord::get_db]
-set dbu [$block getDbUnitsPerMicron]
-
-proc driver_of {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  return ""
-}
-proc signal_inputs {inst} {
-  set found {}
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isInputSignal]} {
-      lappend found $iterm
-    }
-  }
-  return $found
-}
-
-# Follows a net back through buffers, inverters and clock gates to the port that drives it
-proc clock_port {net} {
-  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
-    foreach bterm [$net getBTerms] {
-      if {[$bterm getIoType] eq "INPUT"} {
-        return [$bterm getName]
-      }
-    }
-    set driver [driver_of $net]
-    if {$driver eq ""} {
-      return ""
-    }
-    set inst [$driver getInst]
-    if {[string match ICG* [[$inst getMaster] getName]]} {
-      set net [[$inst findITerm CLK] getNet]
-      continue
-    }
-    set inputs [signal_inputs $inst]
-    if {[llength $inputs] != 1} {
-      return ""
-    }
-    set net [[lindex $inputs 0] getNet]
-  }
-  return ""
-}
-
-# Registers and ports in the data cone of a net, through any gates (a synchronous reset puts
-# one in front of many a synchronizer's first stage), a few levels deep
-proc data_sources {net} {
-  set found {}
-  set nets [list $net 0]
-  set seen {}
-  while {[llength $nets]} {
-    set nets [lassign $nets net depth]
-    if {$net eq "NULL" || [dict exists $seen $net] || $depth > 6} continue
-    dict set seen $net 1
-    foreach bterm [$net getBTerms] {
-      if {[$bterm getIoType] eq "INPUT"} {
-        lappend found [list port [$bterm getName]]
-      }
-    }
-    set driver [driver_of $net]
-    if {$driver eq ""} continue
-    set inst [$driver getInst]
-    if {[string match SDFH* [[$inst getMaster] getName]]} {
-      lappend found [list flop [$inst getName]]
-      continue
-    }
-    foreach input [signal_inputs $inst] {
-      lappend nets [$input getNet] [expr {$depth + 1}]
-    }
-  }
-  return $found
-}
-
-# FLOPS, DOMAINS AND SYNCHRONIZERS
-set flops {}
-set domain {}
-foreach inst [$block getInsts] {
-  if {![string match SDFH* [[$inst getMaster] getName]]} continue
-  set name [$inst getName]
-  set clock [clock_port [[$inst findITerm CLK] getNet]]
-  if {$clock ni $scan_clocks} {
-    error "flop $name is clocked from '$clock', not from one of $scan_clocks"
-  }
-  dict set domain $name $clock
-  lappend flops $inst
-}
-
-# A first stage takes its data from the other clock or from an asynchronous reset pin, as
-# does a register that captures a qualified crossing; both count. No chain may end on one or
-# pass from one to a lockup latch.
-set first_stage {}
-foreach inst $flops {
-  foreach source [data_sources [[$inst findITerm D] getNet]] {
-    lassign $source kind name
-    if {($kind eq "port" && $name in $async_reset_ports) ||
-        ($kind eq "flop" && [dict get $domain $name] ne [dict get $domain [$inst getName]])} {
-      dict set first_stage [$inst getName] 1
-    }
-  }
-}
-puts "Scan flops: [llength $flops], synchronizer first stages: [dict size $first_stage]"
+# Scan chains stitched after global placement, by position: sourced by flow/place.tcl.
+# The clock tree stage orders them again once the tree stands (flow/scan_reorder.tcl).
+source [file join [file dirname [info script]] scan_common.tcl]
+find_scan_flops
+set flops $::scan_flops
+set domain $::scan_domain
 
 # ORDER
 # The flops are cut into eight strips of equal count from west to east, one chain a strip.
@@ -110,10 +11,6 @@ puts "Scan flops: [llength $flops], synchronizer first stages: [dict size $first
 # band in a serpentine, so both ends lie near the south edge where the scan pins are.
 # The flops of the second clock sit in the middle of the chain, with a lockup latch at each side.
 set band_height [expr {8 * 0.27}]
-proc location {inst} {
-  set box [$inst getBBox]
-  list [expr {[$box xCenter] / $::dbu}] [expr {[$box yCenter] / $::dbu}]
-}
 proc serpentine {insts upward} {
   if {![llength $insts]} {
     return {}
@@ -174,50 +71,11 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
     lappend order {*}[dict get $by_clock $clock]
   }
   lappend order {*}[lrange $outer $half end]
-  # A synchronizer's first stage may feed only the next flop of its own clock, so it may not
-  # stand last in the chain or last before a lockup latch. The nearest earlier flop of the same
-  # clock that is not a first stage takes its place.
-  for {set i 0} {$i < [llength $order]} {incr i} {
-    set inst [lindex $order $i]
-    set clock [dict get $domain [$inst getName]]
-    set next [lindex $order [expr {$i + 1}]]
-    if {$next ne "" && [dict get $domain [$next getName]] eq $clock} continue
-    if {![dict exists $first_stage [$inst getName]]} continue
-    set moved 0
-    for {set j [expr {$i - 1}]} {$j >= 0} {incr j -1} {
-      set candidate [lindex $order $j]
-      if {[dict get $domain [$candidate getName]] ne $clock} break
-      if {![dict exists $first_stage [$candidate getName]]} {
-        set order [linsert [lreplace $order $j $j] $i $candidate]
-        set moved 1
-        break
-      }
-    }
-    if {!$moved} {
-      error "chain $chain has a synchronizer's first stage, [$inst getName], before a change of clock or its end"
-    }
-  }
+  set order [keep_first_stages_inside $chain $order]
   lappend chains $order
 }
 
 # STITCH
-proc place_between {inst first second} {
-  lassign [location $first] x1 y1
-  lassign [location $second] x2 y2
-  $inst setOrient R0
-  $inst setLocation [expr {round(($x1 + $x2) / 2 * $::dbu)}] [expr {round(($y1 + $y2) / 2 * $::dbu)}]
-  $inst setPlacementStatus PLACED
-}
-proc port_net {name} {
-  set bterm [$::block findBTerm $name]
-  set net [$bterm getNet]
-  if {$net eq "NULL"} {
-    set net [odb::dbNet_create $::block $name]
-    $bterm connect $net
-  }
-  return $net
-}
-
 # The constant that synthesis left on each scan output goes, with any buffers that carried only it
 proc clear_driver {net} {
   while {[set driver [driver_of $net]] ne ""} {
@@ -237,57 +95,16 @@ proc clear_driver {net} {
   }
 }
 
-set lockup_master [$db findMaster $lockup_cell]
 set buffer_master [$db findMaster $scan_out_buffer]
 set lockups 0
 set chain_rows {}
 for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
   set order [lindex $chains $chain]
-  set in_net [port_net "scan_in\[$chain\]"]
-  lappend chain_rows [list $chain 0 port "scan_in\[$chain\]" - -]
-  set previous ""
-  set position 1
-  foreach inst $order {
-    set name [$inst getName]
-    set si [$inst findITerm SI]
-    $si disconnect
-    if {$previous eq ""} {
-      $si connect $in_net
-    } else {
-      set previous_clock [dict get $domain [$previous getName]]
-      set from [[$previous findITerm QN] getNet]
-      if {$from eq "NULL"} {
-        set from [odb::dbNet_create $block "scan_${chain}_[$previous getName]_qn"]
-        [$previous findITerm QN] connect $from
-      }
-      if {$previous_clock ne [dict get $domain $name]} {
-        # A latch open while the launching clock is low holds the bit for the other clock
-        set latch [odb::dbInst_create $block $lockup_master "scan_lockup_${chain}_$position"]
-        set through [odb::dbNet_create $block "scan_lockup_${chain}_${position}_q"]
-        [$latch findITerm D] connect $from
-        [$latch findITerm CLK] connect [[$previous findITerm CLK] getNet]
-        [$latch findITerm Q] connect $through
-        place_between $latch $previous $inst
-        $si connect $through
-        lappend chain_rows [list $chain $position lockup [$latch getName] $lockup_cell $previous_clock]
-        incr position
-        incr lockups
-      } else {
-        $si connect $from
-      }
-    }
-    lappend chain_rows [list $chain $position flop $name [[$inst getMaster] getName] [dict get $domain $name]]
-    incr position
-    set previous $inst
-  }
+  set previous [stitch_chain $chain $order [port_net "scan_in\[$chain\]"]]
 
   set out_net [port_net "scan_out\[$chain\]"]
   clear_driver $out_net
-  set last_net [[$previous findITerm QN] getNet]
-  if {$last_net eq "NULL"} {
-    set last_net [odb::dbNet_create $block "scan_${chain}_last_qn"]
-    [$previous findITerm QN] connect $last_net
-  }
+  set last_net [qn_net $previous $chain]
   set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$chain"]
   [$buffer findITerm A] connect $last_net
   [$buffer findITerm Y] connect $out_net
@@ -295,8 +112,7 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
   $buffer setOrient R0
   $buffer setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
   $buffer setPlacementStatus PLACED
-  lappend chain_rows [list $chain $position buffer [$buffer getName] $scan_out_buffer -]
-  lappend chain_rows [list $chain [incr position] port "scan_out\[$chain\]" - -]
+  end_chain_rows $chain $buffer
   puts [format "Chain %d: %d flops, scan_in\[%d\] to scan_out\[%d\]" $chain [llength $order] $chain $chain]
 }
 puts "Lockup latches: $lockups"
@@ -311,11 +127,5 @@ if {$tie_net ne "NULL"} {
   odb::dbNet_destroy $tie_net
 }
 
-set chain_out [open $chain_file w]
-# Names are written as in the netlist, without the database's escapes
-puts $chain_out "# chain position kind instance cell clock"
-foreach row $chain_rows {
-  puts $chain_out [string map {\\ ""} [join $row " "]]
-}
-close $chain_out
-puts "Chain order written to $chain_file"
+# The clock tree stage writes the final order to $chain_file; this one is the placement's
+write_chain_rows $chain_place_file

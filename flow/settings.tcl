@@ -19,9 +19,10 @@ if {[info exists ::env(P2L_SDC_FUNC)]} {
 }
 set sdc_shift $root_dir/constraints/${design}_shift.sdc
 set pin_order_file $layout_dir/$design.pins
-set chain_file $layout_dir/$design.chains
+set chain_file $layout_dir/$design.chains   ;# chains as routed, from the clock tree stage
+set chain_place_file $layout_dir/${design}_place.chains
 
-set threads 8
+set threads 4                              ;# the release's count, as in the Makefile
 if {[info exists ::env(LAYOUT_THREADS)]} {
   set threads $::env(LAYOUT_THREADS)
 }

@@ -206,9 +206,11 @@ mutants (a second control mutant was proved equivalent)::
 
 Number 20 is new in release 1.3: with the gate's clock inverted the bank is
 clocked on the falling edge, and in a simulation without delays its inputs
-are as stable then as at the rising edge, so no run can see it; only timing
-would. The testbench is locked, and no test outside it was added for these;
-they stay listed as misses.
+are as stable then as at the rising edge, so none of the testbench's runs
+sees it. A testbench check of each macro clock's rising edges against
+core_clk's would fail on it; the testbench has no such check. (Corrected:
+this record first said that no run could see it.) The testbench is locked,
+and no test outside it was added for these; they stay listed as misses.
 
 Not checked
 -----------
