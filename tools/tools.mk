@@ -36,3 +36,8 @@ synth-units:
 	@mkdir -p build/synth_units
 	P2L_RTL_FILES="$(RTL_FILES)" gatesyn tools/synth_units.tcl build/synth_units $(THREADS) > build/synth_units/synth.log 2>&1
 	@grep -E "^=== |cells$$" build/synth_units/synth.log
+
+# equivalence of the routed frozen netlist, whose chains the clock tree stage ordered again
+.PHONY: equiv-final
+equiv-final: build/layout/final.v
+	$(call equiv_netlist,build/layout/final.v,build/equiv_final)
