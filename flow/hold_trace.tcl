@@ -1,8 +1,10 @@
 # Hold buffers by the path they repair, the scan chains' links across clock gates and leaves,
 # and the registers' clock arrivals, on a routed database at one corner a session (with
 # several corners loaded the arrivals mix them). Writes a report and a table of links.
-#   P2L_TRACE_DB, P2L_TRACE_SPEF, P2L_TRACE_CORNER (SS, TT or FF), P2L_TRACE_REPORT
-# The tables of links and leaves go beside the report (.links.tsv, .leaves.tsv). The run
+#   P2L_TRACE_DB, P2L_TRACE_SPEF, P2L_TRACE_CORNER (SS, TT or FF), P2L_TRACE_REPORT,
+#   P2L_TRACE_MODE (func, the default, or shift)
+# The tables of links and leaves and the worst hold paths go beside the report (.links.tsv,
+# .leaves.tsv, .paths.rpt). The run
 # fails if the routed design holds more hold buffers than release 1.4's targets allow, in all
 # or on scan-in paths.
 set hold_buffer_limit 6000
@@ -20,7 +22,11 @@ foreach lib $slow_libs {
 read_db [file normalize $::env(P2L_TRACE_DB)]
 read_spef [file normalize $::env(P2L_TRACE_SPEF)]
 set ::clock_tree_built 1
-read_sdc $sdc_func
+set mode func
+if {[info exists ::env(P2L_TRACE_MODE)]} {
+  set mode $::env(P2L_TRACE_MODE)
+}
+read_sdc [expr {$mode eq "shift" ? $sdc_shift : $sdc_func}]
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -143,7 +149,7 @@ foreach inst [$block getInsts] {
   }
   dict incr classes $class
 }
-say [format "corner %s, database %s" $corner $::env(P2L_TRACE_DB)]
+say [format "corner %s, mode %s, database %s" $corner $mode $::env(P2L_TRACE_DB)]
 say [format "hold buffers: %d" $hold_total]
 foreach {class count} $classes {
   say [format "  %-12s %6d" $class $count]
@@ -420,6 +426,9 @@ foreach row $link_rows {
   puts $stream [join $row "\t"]
 }
 close $stream
+# The worst hold paths, one an endpoint, with the clock paths in full
+report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -format full_clock_expanded \
+  -fields {slew cap fanout} -digits 1 > [file rootname $report_file].paths.rpt
 puts "wrote $report_file"
 
 if {$failed} {

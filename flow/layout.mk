@@ -158,10 +158,11 @@ clock-pins: $(CLOCK_PIN_REPORTS)
 # HOLD BUFFERS AND SCAN LINKS
 # Hold buffers by the path they repair, scan links by clock leaf and gate, and the registers'
 # clock arrivals, on the routed frozen design; one session a corner
-HOLD_TRACE_REPORTS := $(foreach corner,FF SS,$(LAYOUT_DIR)/reports/hold_trace_$(corner).rpt)
+HOLD_TRACE_REPORTS := $(foreach run,FF_func FF_shift SS_func,$(LAYOUT_DIR)/reports/hold_trace_$(run).rpt)
 
 $(LAYOUT_DIR)/reports/hold_trace_%.rpt: $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.spef flow/hold_trace.tcl
-	P2L_TRACE_DB=$(LAYOUT_DIR)/final.odb P2L_TRACE_SPEF=$(LAYOUT_DIR)/final.spef P2L_TRACE_CORNER=$* P2L_TRACE_REPORT=$@ \
+	P2L_TRACE_DB=$(LAYOUT_DIR)/final.odb P2L_TRACE_SPEF=$(LAYOUT_DIR)/final.spef P2L_TRACE_REPORT=$@ \
+	  P2L_TRACE_CORNER=$(word 1,$(subst _, ,$*)) P2L_TRACE_MODE=$(word 2,$(subst _, ,$*)) \
 	  $(call layout,flow/hold_trace.tcl,$(LAYOUT_LOGS)/hold_trace_$*.log)
 	@cat $@
 
