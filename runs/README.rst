@@ -75,3 +75,14 @@ record of the frozen design and its ECO, and R27 the release bars on that
 build. R28 to R31 are release 1.3 (macro clock gating): R28 a record run
 stopped on a clock-pin slew fault of the ECO, R29 and R30 the record of the
 frozen design and its ECO, and R31 the release bars on that build.
+
+R32 to R37 are release 1.4 (scan chains in the order of the clock tree):
+R32 the hold trace of R29's routed frozen design (``make hold-trace``: 11,869
+hold buffers, 9,250 on scan-in paths; of 13,638 scan links across clock gates
+7,771 repaired, of 2,247 between leaves of one gate 96, of 10,494 inside one
+leaf none), R33 and R34 trial builds of the reorder (4,706 and 4,793 hold
+buffers, scan wire 80,875 and 65,221 um), R35 and R36 the record of the
+frozen design and its ECO on 0626dfa (SIGNOFF PASS both; 92,146 placed cells,
+setup +76.7 / +71.4 ps, hold FF +7.1 / +10.1 ps, hold SS +8.2 / +12.9 ps,
+power 73.75 / 74.17 mW, clock skew 27.6 / 28.3 ps, IR 2.09%); R37, the
+release bars, was stopped before its end.
