@@ -116,6 +116,14 @@ set hook $root_dir/tools/hooks/cts.tcl
 if {[file exists $hook]} {
   source $hook
 }
+# Leaf drivers. A free-running leaf switches every cycle, a gated one only when its gate is
+# enabled. On release 1.4's first layout (R35) the builder drove the free-running registers
+# with 250 BUFx6f leaves of 15.6 registers each, where release 1.3 (R29) had mostly BUFx3 of
+# 12.4, and the clock network took 7.54 mW on the workload against 7.32. Built from BUFx3 and
+# BUFx4f alone, the leaves stay smaller, and on the same placement the clock network took
+# 6.57 mW (R38). With BUFx2 allowed as well, a lockup latch on a BUFx2 leaf broke the 60 ps
+# clock-pin slew limit at TT.
+lappend tree_options -sink_clustering_buffer [lmap size {3 4f} { string cat BUFx${size}_ASAP7_75t_R }]
 clock_tree_synthesis {*}$tree_options
 puts "Tree built after [expr {[clock seconds] - $start}] s"
 

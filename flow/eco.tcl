@@ -310,6 +310,56 @@ set hook $root_dir/tools/hooks/eco.tcl
 if {[file exists $hook]} {
   source $hook
 }
+
+# HOLD OF THE INPUT PORTS AT SS
+# An input path starts at the port budget's reference register, at its early clock arrival,
+# and ends at a register's late arrival, so the 5% derates act on the whole tree latency,
+# which at SS is about twice that at FF, and no reconvergence credit takes them back. The FF
+# margin of the frozen flow then leaves the least hold at SS on inputs into late registers:
+# in release 1.4's first record (R35) three mc_ack_data inputs into u_hazard read +10.5 to
+# +14.9 ps at SS in this stage and the worst +8.2 ps at sign-off, under release 1.3's +10.6 ps,
+# while every other input had over 20 ps. Their minimum input delay lowered for the repair
+# (a trial, R38), the repair sized the shared input buffers down to delay cells and took 12
+# ps of setup from the ports' other paths. Instead, each input with less than port_hold_ss
+# of hold at SS gets a buffer before the register input at the end of its worst path, one at
+# a time, up to port_hold_buffers, while that register input keeps port_hold_setup of setup
+# slack at SS. Other paths keep the SDC's budgets.
+set port_hold_ss 15                        ;# ps, at ss
+set port_hold_setup 100                    ;# ps, at ss
+set port_hold_buffers 3                    ;# at most, for each input
+set port_hold_cell BUFx2_ASAP7_75t_R
+proc worst_path {from delay} {
+  lindex [find_timing_paths -from $from -path_delay $delay -scenes ss] 0
+}
+set port_buffers 0
+foreach port [all_inputs] {
+  set name [get_full_name $port]
+  if {![regexp {^(fb|mc|rl|apb_p)} $name]} continue
+  for {set added 0} {$added <= $port_hold_buffers} {incr added} {
+    set path [worst_path $port min]
+    if {$path eq ""} break
+    set slack [get_property $path slack]
+    if {$slack >= $port_hold_ss} break
+    set endpoint [get_property $path endpoint]
+    set setup_path [lindex [find_timing_paths -to $endpoint -path_delay max -scenes ss] 0]
+    set setup [get_property $setup_path slack]
+    if {$added == $port_hold_buffers || $setup < $port_hold_setup} {
+      puts [format "Input %s: hold %.1f ps at ss into %s, setup %.1f ps, left so" $name $slack \
+        [get_full_name $endpoint] $setup]
+      break
+    }
+    set box [[[sta::sta_to_db_pin $endpoint] getInst] getBBox]
+    set units [$block getDbUnitsPerMicron]
+    set location [list [expr {double([$box xMin]) / $units}] [expr {double([$box yMin]) / $units}]]
+    insert_buffer -buffer_cell $port_hold_cell -load_pins [list $endpoint] -location $location \
+      -buffer_name hold_port -net_name hold_port_net
+    incr port_buffers
+    puts [format "Input %s: hold %.1f ps at ss into %s, setup %.1f ps, buffer added" $name $slack \
+      [get_full_name $endpoint] $setup]
+  }
+}
+puts "Buffers added for input hold at ss: $port_buffers"
+
 repair_design
 repair_timing -setup -setup_margin $setup_margin {*}$repair_options
 repair_timing -hold -hold_margin $hold_margin {*}$hold_options {*}$repair_options
