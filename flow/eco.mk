@@ -29,9 +29,10 @@ $(ECO_DIR)/eco.odb: $(ECO_FROZEN) $(ECO_KIT_FILES) $(ECO_SCRIPTS)
 
 $(ECO_DIR)/eco.def $(ECO_DIR)/eco.v $(ECO_DIR)/eco.spef $(ECO_DIR)/changed_instances.csv: $(ECO_DIR)/eco.odb
 
-$(ECO_DIR)/eco.gds: $(ECO_DIR)/eco.def flow/gds.py
+# On the database too, as for the frozen design's GDS (flow/layout.mk)
+$(ECO_DIR)/eco.gds: $(ECO_DIR)/eco.odb $(ECO_DIR)/eco.def flow/gds.py
 	@mkdir -p $(ECO_LOGS)
-	$(PYTHON_EXE) flow/gds.py p2l_engine $< $@ > $(ECO_LOGS)/gds.log 2>&1 || { tail -n 20 $(ECO_LOGS)/gds.log; exit 1; }
+	$(PYTHON_EXE) flow/gds.py p2l_engine $(ECO_DIR)/eco.def $@ > $(ECO_LOGS)/gds.log 2>&1 || { tail -n 20 $(ECO_LOGS)/gds.log; exit 1; }
 
 # TIMING OF THE ECO
 $(ECO_REPORTS)/after_%_summary.rpt: $(ECO_DIR)/eco.odb $(ECO_KIT_FILES) $(ECO_SCRIPTS)

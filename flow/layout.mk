@@ -107,12 +107,15 @@ route: $(LAYOUT_DIR)/final.odb
 # The kit's cell layouts are merged into the routed DEF by KLayout
 PYTHON_EXE ?= python3
 
-$(LAYOUT_DIR)/final.gds: $(LAYOUT_DIR)/final.def flow/gds.py
-	$(PYTHON_EXE) flow/gds.py p2l_engine $< $@ > $(LAYOUT_LOGS)/gds.log 2>&1 || { tail -n 20 $(LAYOUT_LOGS)/gds.log; exit 1; }
+# The GDS and the picture depend on the database too: the DEF's rule has no recipe of its own,
+# so in one make call that rebuilt the database the DEF still counted as old, and a stale GDS
+# went to sign-off, whose lvs check failed on it
+$(LAYOUT_DIR)/final.gds: $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.def flow/gds.py
+	$(PYTHON_EXE) flow/gds.py p2l_engine $(LAYOUT_DIR)/final.def $@ > $(LAYOUT_LOGS)/gds.log 2>&1 || { tail -n 20 $(LAYOUT_LOGS)/gds.log; exit 1; }
 
 gds: $(LAYOUT_DIR)/final.gds
 
-$(LAYOUT_DIR)/final.png: $(LAYOUT_DIR)/final.def flow/picture.tcl
+$(LAYOUT_DIR)/final.png: $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.def flow/picture.tcl
 	P2L_PICTURE_STAGE=final QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit flow/picture.tcl > $(LAYOUT_LOGS)/picture_final.log 2>&1
 
 final-picture: $(LAYOUT_DIR)/final.png
