@@ -134,6 +134,13 @@ foreach {layer adjustment} {M2 0.45 M3 0.35 M4 0.15 M5 0.1 M6 0.1 M7 0.1} {
 # had no room to grow in their frozen places.
 set setup_margin 10                        ;# at ss
 set hold_margin 5                          ;# at ff
+# On release 1.4's layout the swaps left the ECO's worst path at SS (a merge tree register into
+# a run buffer's read address) +36.9 ps here and +53.5 ps at sign-off (R40), under the +60 ps
+# that the release keeps on both levels; this stage reads about 16.5 ps under sign-off on the
+# ECO's worst paths (R36: +54.9 against +71.4). A second setup repair, limited to its threshold
+# swap moves, aims at setup_margin_vt; the cells it changes keep their places, as every frozen
+# cell does.
+set setup_margin_vt 45                     ;# at ss
 set route_time_limit 900                   ;# seconds of detailed routing
 set route_options {}
 set hook $root_dir/tools/hooks/route.tcl
@@ -362,6 +369,8 @@ puts "Buffers added for input hold at ss: $port_buffers"
 
 repair_design
 repair_timing -setup -setup_margin $setup_margin {*}$repair_options
+repair_timing -setup -setup_margin $setup_margin_vt -sequence vt_swap {*}$repair_options
+report_stage "Threshold swaps"
 repair_timing -hold -hold_margin $hold_margin {*}$hold_options {*}$repair_options
 global_connect
 report_stage "Repaired"
