@@ -9,7 +9,8 @@ came from the first review and DR-10 to DR-14 from the second, on the plan
 with the first review's fixes in it. DR-15 came from the protocol model.
 DR-16 to DR-20 came from a review, by one reader with only the requirements
 and the plan, of the plan's sections on the late kit update, spare cells and
-macro clock gating.
+macro clock gating. DR-21 came from the trace of release 1.3's hold buffers
+(R32, ``runs/r32_release_1_4.rst``).
 RV-1 to RV-4 came from a review of the signed-off design (R7), and RV-5 to
 RV-10 from the review of the RV-1 format change, made from the specification
 and the change alone before the RTL. RV-11 to RV-14 came the same way from the
@@ -109,9 +110,13 @@ is in and its checks pass.
        the late kit, R9 and R20 (hold +3.9 and +5.7 ps at FF, setup +54.3 and
        +72.9 ps at SS, no banned cell), and R26 (527 banned cells swapped,
        setup +68.6 ps at SS, hold +6.0 ps at FF). The hold repair margin at
-       FF was cut to 5 ps, since 10 ps cost 2,000 cells
-       (``runs/r05_first_route.rst``)
-     - closed (with a 5 ps hold margin)
+       FF was cut to 5 ps in releases 1.0 to 1.3, since 10 ps cost 2,000
+       cells (``runs/r05_first_route.rst``), most of them on scan-in paths;
+       with the chains in the order of the clock tree, release 1.4 repairs
+       to the planned 10 ps: R41 and R42 (hold +7.3 and +7.7 ps at FF, setup
+       +83.5 and +62.6 ps at SS, 543 banned cells swapped,
+       ``runs/r32_release_1_4.rst``)
+     - closed
    * - DR-7
      - After two writes to CTRL both toggles are back at 0, and a core reset
        leaves the core disabled while CTRL reads enabled. After an odd number of
@@ -272,6 +277,27 @@ is in and its checks pass.
      - the floorplan check's spare count and reach (every placed cell within
        16.7 um of a group), seen to fail on the placed layout with its spares
        stripped
+     - closed
+   * - DR-21
+     - Scan chains stitched by position before the clock tree exists join
+       neighbours under different clock gates. In release 1.3 (R29) 13,638 of
+       26,379 scan links crossed gates; on such a link the skew of two
+       branches of the tree, with the derates on both, exceeds the short
+       QN-to-SI delay, and 7,771 of them were repaired with 9,135 hold
+       buffers: 9,250 of the layout's 11,869 hold buffers sat on scan-in
+       paths.
+     - medium
+     - In the flow. Once the tree stands, the clock tree step orders the
+       chains again by a walk of each clock's tree: each clock gate's flops,
+       and the flops under each buffer of the free-running tree whose children
+       are leaves, in one path, cut into eight chains of equal length joined
+       to the nearest scan pins; lockup latches, chain ends and spare flops
+       as before. The hold repair margin at FF is then the planned 10 ps.
+     - ``make hold-trace`` (fails over 6,000 hold buffers or 1,000 on scan-in
+       paths; seen to fail on R29's layout) on R39's layout: 5,352 hold buffers, 58 on scan-in paths, 43 of them on the
+       322 links that cross clock gates;
+       sign-off's equivalence and the scan shift through all 8 chains of both
+       netlists (R39, R40)
      - closed
    * - RV-1
      - A victim segment in which every record is live, at map latency 60.

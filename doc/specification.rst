@@ -858,15 +858,30 @@ The block has full scan in 8 chains, ``scan_in[7:0]`` to ``scan_out[7:0]``, with
 
 * Every flop is replaced by a scan flop (the SDFH family) of the same drive
   and flavour after the floorplan, by script.
-* The chains are stitched by location after the first global placement. The
-  flops are cut into eight strips of equal count from west to east, one chain a
-  strip, so the chains are balanced to within one flop. Each chain runs up the
-  west half of its strip and down the east half, so both ends lie near the
-  scan pins on the south edge.
+* The chains are first stitched by location after the first global placement.
+  The flops are cut into eight strips of equal count from west to east, one
+  chain a strip, so the chains are balanced to within one flop. Each chain
+  runs up the west half of its strip and down the east half, so both ends lie
+  near the scan pins on the south edge. This order serves placement only.
+* From release 1.4 the clock tree step orders the chains again once the tree
+  stands, before timing repair (``flow/scan_reorder.tcl``). A walk of each
+  clock's tree from its root lists the flops: all flops under one clock gate
+  form one group, and so do the flops of each buffer of the free-running tree
+  whose children are all leaves; each group is one open path through its flops
+  (nearest neighbour, then 2-opt in windows of 40), and the groups follow in the
+  order that a path through their centres takes. The list is cut into eight
+  chains of equal length (within one flop), and each chain is joined to the
+  south-edge scan pins nearest its ends. Neighbours on a chain then share a
+  leaf or at least a clock gate, so their clock skew is small and the scan-in
+  paths need few hold buffers. Scan order does not change function; the
+  equivalence check and the scan shift simulation run on the reordered
+  netlists.
 * Every chain starts and ends on ``core_clk``, which times the scan ports. The
   ``apb_clk`` flops of a strip sit together in the middle of its chain, between
   two lockup latches (``DLLx1_ASAP7_75t_R``), each clocked by the clock of the
-  flop before it.
+  flop before it. After the reorder of release 1.4 all ``apb_clk`` flops form
+  one group in the middle of the chain nearest them, between two such latches
+  (2 lockup latches in the block, against 4 at placement).
 * No chain ends on the first stage of a synchronizer, whose output would then
   leave the block. The nearest earlier flop of the same clock takes the last
   place instead.
@@ -917,6 +932,10 @@ Size
      - 94,405 (the cell check's count of the routed DEF), 94,627 placed
        cells at sign-off
      - R17, R19
+   * - Routed, release 1.4, chains in the order of the clock tree, hold
+       margin 10 ps
+     - 92,705 placed cells at sign-off, 5,352 of them hold buffers
+     - R41
 
 The plan estimated about 50,000 cells and 14,000 flops. Release 1.0 spent
 about 11,200 flops on copies of the runs in the merge tree's leaf queues
@@ -1044,7 +1063,12 @@ least a BUFx6f, since a gate's clock pin with its wire to the macro loads the
 leaf like several registers, and the stage stops on any clock-pin slew over
 60 ps at TT. A tree of their own clocked the SRAMs far
 ahead of the registers and cost hold buffers at every SRAM input; behind a
-gate the tree builder would not balance them at all. ``make clock-pins``
+gate the tree builder would not balance them at all. From release 1.4 the
+register leaves are built from BUFx3 and BUFx4f only: a free-running leaf
+switches every cycle, and with larger leaves allowed the builder drove the
+free-running registers with BUFx6f leaves of about 16 registers, which cost
+about 1 mW of clock network power on the workload (7.54 mW in R35 against
+6.57 mW in R41). ``make clock-pins``
 reports each macro clock pin's arrival and slew against the registers, and
 each gate's enable slack, one corner a session.
 
@@ -1137,7 +1161,8 @@ The frozen design is closed on the kit as installed. Since release 1.2:
   XNOR2xp5 (placement padding, ``flow/settings.tcl``), so that XOR2x1 and
   XNOR2x1, three sites wider, fit where the small cells stand.
 * The repair after the clock trees and after global routing keeps 50 ps of
-  setup margin at SS and 5 ps of hold margin at FF.
+  setup margin at SS and, from release 1.4, 10 ps of hold margin at FF
+  (release 1.0 to 1.3: 5 ps).
 * The updated kit is written by ``flow/kit_update.py``. It finds the banned
   cells by their Liberty function, clock-gating attribute, flip-flop group,
   drive and flavour (26 cells in L, R and SL) and scales the capacitance
@@ -1150,13 +1175,25 @@ The ECO (``make eco``, ``flow/eco.tcl``):
   the next drive of its flavour;
 * extracts with the updated rules and repairs what then fails, to 10 ps of
   setup margin at SS and 5 ps of hold margin at FF, by sizing and buffering
-  only;
+  only; from release 1.4 a second setup repair, limited to threshold swaps,
+  aims at 45 ps at SS, since the swaps of the update left release 1.4's worst
+  ECO path under the +60 ps kept at sign-off and this stage reads about 16 ps
+  under sign-off there (R36, R40);
 * puts every cell of the frozen design back in its frozen place and locks it,
   the swapped flops and widened cells included, so that legalization places
   only new cells; it stops if a widened cell has no room or a frozen cell
   moved;
 * routes again every net whose pins changed, and writes the changed instances
   by kind (``changed_instances.csv``, ``changed_summary.txt``).
+
+From release 1.4 the routed round of the frozen flow and the ECO also give
+each input whose hold at SS is under 15 ps a ``BUFx2_ASAP7_75t_R`` before the
+register input at the end of its worst path (at most three an input, and only
+where that register input keeps 100 ps of setup slack at SS). An input path
+starts at the port budget's reference register's early arrival and ends at a
+register's late arrival, so the derates act on the whole tree latency, which at
+SS is about twice that at FF, and the hold repair at FF leaves inputs into late
+registers with the least hold at SS.
 
 It has its own sign-off configuration, ``signoff/p2l_engine_eco.toml``, with
 the same limits, whose frozen check compares the ECO's layout with the frozen

@@ -50,6 +50,25 @@ R29    25b7bee     sign-off PASS   +81.9 so   0          +4.9 so    0         0 
 R30    25b7bee     ECO PASS        +69.6 so   0          +5.4 so    0         0      22,039     `r28_release_1_3.rst`
 R31    6273700     release PASS,   see rec.   n/a        n/a        n/a       n/a    n/a        `r28_release_1_3.rst`
                    both
+R32    0626dfa     hold trace of   n/a        n/a        n/a        n/a       n/a    n/a        `r32_release_1_4.rst`
+                   R29's layout
+R33    742717b     routed, trial   see rec.   n/a        see rec.   0         0      n/a        `r32_release_1_4.rst`
+R34    742717b     routed, trial   see rec.   n/a        see rec.   0         0      n/a        `r32_release_1_4.rst`
+R35    0626dfa     sign-off PASS   +76.7 so   0          +7.1 so    0         0      21,585     `r32_release_1_4.rst`
+R36    0626dfa     ECO PASS        +71.4 so   0          +10.1 so   0         0      21,605     `r32_release_1_4.rst`
+R37    45730fd     release,        n/a        n/a        n/a        n/a       n/a    n/a        `r32_release_1_4.rst`
+                   stopped
+R38    6a1cefe     trials on       see rec.   n/a        see rec.   0         0      n/a        `r32_release_1_4.rst`
+                   R35's layout
+R39    a647e10     sign-off FAIL:  n/a        n/a        n/a        0         n/a    n/a        `r32_release_1_4.rst`
+                   lvs, old GDS
+R40    fa0f464     sign-off,       +83.5 so   0          +7.3 so    0         n/a    n/a        `r32_release_1_4.rst`
+                   stopped: ECO
+                   setup +53.5
+R41    449854b     sign-off PASS   +83.5 so   0          +7.3 so    0         0      21,533     `r32_release_1_4.rst`
+R42    449854b     ECO PASS        +62.6 so   0          +7.7 so    0         0      21,555     `r32_release_1_4.rst`
+R43    73139d4     release PASS,   see rec.   n/a        n/a        n/a       n/a    n/a        `r32_release_1_4.rst`
+                   both
 =====  ==========  ==============  =========  =========  =========  ========  =====  =========  =========================
 
 Area is the standard-cell and macro area (synthesis), or the placed area with
@@ -76,13 +95,13 @@ build. R28 to R31 are release 1.3 (macro clock gating): R28 a record run
 stopped on a clock-pin slew fault of the ECO, R29 and R30 the record of the
 frozen design and its ECO, and R31 the release bars on that build.
 
-R32 to R37 are release 1.4 (scan chains in the order of the clock tree):
+R32 to R43 are release 1.4 (scan chains in the order of the clock tree):
 R32 the hold trace of R29's routed frozen design (``make hold-trace``: 11,869
-hold buffers, 9,250 on scan-in paths; of 13,638 scan links across clock gates
-7,771 repaired, of 2,247 between leaves of one gate 96, of 10,494 inside one
-leaf none), R33 and R34 trial builds of the reorder (4,706 and 4,793 hold
-buffers, scan wire 80,875 and 65,221 um), R35 and R36 the record of the
-frozen design and its ECO on 0626dfa (SIGNOFF PASS both; 92,146 placed cells,
-setup +76.7 / +71.4 ps, hold FF +7.1 / +10.1 ps, hold SS +8.2 / +12.9 ps,
-power 73.75 / 74.17 mW, clock skew 27.6 / 28.3 ps, IR 2.09%); R37, the
-release bars, was stopped before its end.
+hold buffers, 9,250 on scan-in paths), R33 and R34 trial builds of the
+reorder, R35 and R36 the first record of the frozen design and its ECO on
+0626dfa (SIGNOFF PASS both, but power and hold at SS worse than release
+1.3's), R37 its release bars, stopped, R38 trials on R35's placement (leaf
+drivers of the tree, hold of the input ports at SS, the ECO's setup), R39 and
+R40 record runs stopped on an old GDS and on the ECO's setup at SS, R41 and
+R42 the record of the frozen design and its ECO on 449854b, and R43 the
+release bars on that build.
