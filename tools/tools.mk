@@ -5,8 +5,8 @@ PNR_TOOL := laypnr
 SIM_TOOL := poppy
 EQUIV_TOOL := eqcheck
 
-# synthesis: $(call synthesize,OUTPUT_FOLDER)
-synthesize = P2L_RTL_FILES="$(RTL_FILES)" gatesyn tools/synth.tcl $(1) $(THREADS) > $(1)/synth.log 2>&1
+# synthesis: $(call synthesize,OUTPUT_FOLDER[,RTL_FILES])
+synthesize = P2L_RTL_FILES="$(or $(2),$(RTL_FILES))" gatesyn tools/synth.tcl $(1) $(THREADS) > $(1)/synth.log 2>&1
 
 # layout: $(call layout,SCRIPT,LOG)
 layout = laypnr -no_splash -exit -threads $(THREADS) -log $(2) $(1) > /dev/null
@@ -23,8 +23,9 @@ equiv: build/layout/3_place.odb
 	P2L_RTL_FILES="$(RTL_FILES)" P2L_SYNTH_STAGES="$(abspath build/synth/stages)" \
 	  tools/equiv.sh build/layout/3_place.v build/equiv $(THREADS)
 
-# equivalence of any netlist of the flow against the RTL: $(call equiv_netlist,NETLIST,WORK_FOLDER)
-equiv_netlist = P2L_RTL_FILES="$(RTL_FILES)" P2L_SYNTH_STAGES="$(abspath build/synth/stages)" \
+# equivalence of any netlist of the flow against the RTL:
+# $(call equiv_netlist,NETLIST,WORK_FOLDER[,RTL_FILES,SYNTHESIS_FOLDER])
+equiv_netlist = P2L_RTL_FILES="$(or $(3),$(RTL_FILES))" P2L_SYNTH_STAGES="$(abspath $(or $(4),build/synth)/stages)" \
   tools/equiv.sh $(1) $(2) $(THREADS)
 
 # four-state simulation from X: $(call four_state_sim,FILE_LIST,TOP,PLUSARGS); an $error fails the command
