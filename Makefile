@@ -34,6 +34,40 @@ build/synth/p2l_engine.v: build/synth/inputs.sha
 
 synth: build/synth/p2l_engine.v
 
+# REVISION A1
+# The metal revision's RTL and bench are A0's with the patches under eco/ applied to copies
+A1_DIR := build/a1
+A1_PATCHES := eco/a1_rtl.patch eco/a1_tb.patch
+A1_SOURCES := $(A1_DIR)/src/patched
+
+$(A1_DIR)/sources.sha: FORCE
+	$(call stamp,$@,$(RTL_FILES) $(wildcard tb/*.sv tb/models/*.v) $(A1_PATCHES))
+
+$(A1_SOURCES): $(A1_DIR)/sources.sha
+	rm -rf $(A1_DIR)/src && mkdir -p $(A1_DIR)/src && cp -r rtl tb $(A1_DIR)/src/
+	for patch in $(A1_PATCHES); do patch -d $(A1_DIR)/src -p1 --fuzz=0 --no-backup-if-mismatch < $$patch || exit 1; done
+	touch $@
+
+a1-sources: $(A1_SOURCES)
+
+# SYNTHESIS OF A1
+A1_RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design_a1.json"))["files"]))' 2>/dev/null)
+
+$(A1_DIR)/synth/inputs.sha: $(A1_SOURCES) FORCE
+	$(call stamp,$@,$(A1_RTL_FILES) design_a1.json constraints/p2l_engine_func.sdc tools/synth.tcl)
+
+$(A1_DIR)/synth/p2l_engine.v: $(A1_DIR)/synth/inputs.sha
+	@mkdir -p $(@D)
+	$(call synthesize,$(@D),$(A1_RTL_FILES))
+	@grep -E "FLOW-04[012]" $(@D)/synth.log || true
+
+synth-a1: $(A1_DIR)/synth/p2l_engine.v
+
+bench-a1: $(A1_SOURCES)
+	$(MAKE) bench BENCH_DESIGN=design_a1.json BENCH_DIR=$(A1_DIR)/tb
+
+.PHONY: a1-sources bench-a1 synth-a1
+
 include flow/layout.mk
 include flow/kit.mk
 include flow/eco.mk

@@ -1,5 +1,3 @@
-design = "design.json"
-
 # The timing audit of the routed design (94,000 cells, both configurations side by side)
 # ran past the 60-minute time-out of patience 3
 patience = 8
@@ -39,7 +37,7 @@ reason = "lockup latches where a scan chain passes between core_clk and apb_clk"
 [[allow]]
 what = "constant_output"
 names = [
-  "apb_pslverr", "mc_req_data[46]", "mc_req_data[47]", "mc_req_data[48]", "mc_req_data[49]",
+  "mc_req_data[46]", "mc_req_data[47]", "mc_req_data[48]", "mc_req_data[49]",
   "mc_req_data[50]", "mc_req_data[51]", "mc_req_data[52]", "mc_req_data[53]", "mc_req_data[54]",
   "mc_req_data[55]", "mc_req_data[56]", "mc_req_data[57]", "mc_req_data[58]", "mc_req_data[59]",
   "mc_req_data[60]", "mc_req_data[61]", "mc_req_data[62]", "mc_req_data[63]", "rl_data[89]",
@@ -47,7 +45,7 @@ names = [
   "rl_data[120]", "rl_data[121]", "rl_data[122]", "rl_data[123]", "rl_data[124]", "rl_data[125]",
   "rl_data[126]"
 ]
-reason = "reserved bits of mc_req and rl words are zero, and the APB slice never signals an error"
+reason = "reserved bits of mc_req and rl words are zero"
 
 [[allow]]
 what = "unread_input"

@@ -1,13 +1,13 @@
 # Testbench runs in Verilator: make bench
 
-BENCH_DIR := build/tb
+BENCH_DESIGN ?= design.json
+BENCH_DIR ?= build/tb
 BENCH_RUNS := workload dr1_short dr2_order dr3_append dr4_refused dr5_core_reset dr7_crossing dr9_slow \
               resets errors backpressure random
 BENCH_SEED ?= 1
 BENCH_JOBS ?= 4
-BENCH_RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-BENCH_FILES := tb/p2l_ref_pkg.sv tb/p2l_tb_stream_check.sv tb/p2l_tb.sv \
-               tb/models/fakeram_256x64.v tb/models/fakeregfile_128x64.v tb/models/fakeregfile_64x64.v
+BENCH_RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("$(BENCH_DESIGN)"))["files"]))')
+BENCH_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("$(BENCH_DESIGN)"))["bench"]["files"]))')
 BENCH_CELLS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 
 .PHONY: bench bench-build
