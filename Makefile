@@ -63,10 +63,19 @@ $(A1_DIR)/synth/p2l_engine.v: $(A1_DIR)/synth/inputs.sha
 
 synth-a1: $(A1_DIR)/synth/p2l_engine.v
 
+# CHANGED CONES
+# The compare points that differ between A0's and A1's synthesized APB slice, which the patch
+# of the layout must change (tools/a1_cones.sh); it fails if the two do not differ
+a1-cones: $(A1_SOURCES)
+	tools/a1_cones.sh p2l_apb_registers $(A1_DIR)/cones rtl/p2l_pkg.sv rtl/p2l_clock_gate.sv \
+	  rtl/p2l_apb_registers.sv -- rtl/p2l_pkg.sv rtl/p2l_clock_gate.sv $(A1_DIR)/src/rtl/p2l_apb_registers.sv \
+	  > $(A1_DIR)/cones.txt || { cat $(A1_DIR)/cones.txt; exit 1; }
+	cat $(A1_DIR)/cones.txt
+
 bench-a1: $(A1_SOURCES)
 	$(MAKE) bench BENCH_DESIGN=design_a1.json BENCH_DIR=$(A1_DIR)/tb
 
-.PHONY: a1-sources bench-a1 synth-a1
+.PHONY: a1-sources synth-a1 a1-cones bench-a1
 
 include flow/layout.mk
 include flow/kit.mk
@@ -82,40 +91,51 @@ clean:
 SIGNOFF_CONFIG := signoff/p2l_engine.toml
 CI_CHECKS := lock,design,bench,coverage,mutants
 
-ci:
+ci: a1-sources
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) --out build/signoff/ci -j $(THREADS)
+	signoff run signoff/p2l_engine_a1.toml --only $(CI_CHECKS) --out build/signoff/ci_a1 -j $(THREADS)
 	signoff validate signoff/p2l_engine_eco.toml
 	$(MAKE) kit-test place check-floorplan equiv THREADS=$(THREADS)
 	signoff run $(SIGNOFF_CONFIG) --early build/layout/3_place.def --out build/signoff/early -j $(THREADS)
 
-# Whole sign-off of the frozen design and of its ECO, side by side, each followed by the
-# project's own checks. SIGNOFF_FLAGS passes --record or --release. Outside CI.
+# Whole sign-off of the frozen design, its ECO and revision A1, side by side, each followed
+# by the project's own checks. SIGNOFF_FLAGS passes --record or --release. Outside CI.
 SIGNOFF_FLAGS ?=
 OWN_CHECKS := check-floorplan check-floorplan-final check-cells x-check equiv-final
 ECO_CHECKS := check-floorplan-eco check-cells-eco
+A1_CHECKS := check-floorplan-a1 check-cells-a1 x-check-a1 equiv-a1
+SIGNOFF_LEVELS := p2l_engine p2l_engine_eco p2l_engine_a1
 
-signoff: build/layout/final.gds build/eco/eco.gds build/eco/reports/summary.rpt
+signoff: build/layout/final.gds build/eco/eco.gds build/eco/reports/summary.rpt a1-sources \
+  $(A1_DIR)/synth/p2l_engine.v $(A1_DIR)/a1.gds $(A1_DIR)/reports/summary.rpt
 	@mkdir -p build/signoff
-	signoff run $(SIGNOFF_CONFIG) -j 4 --out build/signoff/p2l_engine $(SIGNOFF_FLAGS) \
-	  > build/signoff/p2l_engine.log 2>&1 & frozen=$$!; \
-	sleep 60; \
-	signoff run signoff/p2l_engine_eco.toml -j 4 --out build/signoff/p2l_engine_eco $(SIGNOFF_FLAGS) \
-	  > build/signoff/p2l_engine_eco.log 2>&1 & eco=$$!; \
+	@pids=""; for level in $(SIGNOFF_LEVELS); do \
+	  signoff run signoff/$$level.toml -j 4 --out build/signoff/$$level $(SIGNOFF_FLAGS) \
+	    > build/signoff/$$level.log 2>&1 & pids="$$pids $$!"; sleep 60; \
+	done; \
 	status=0; \
-	$(MAKE) $(OWN_CHECKS) THREADS=4 || status=1; \
+	$(MAKE) $(OWN_CHECKS) THREADS=3 || status=1; \
 	$(MAKE) scan-shift SCAN_NETLIST=build/layout/final.v || status=1; \
-	$(MAKE) $(ECO_CHECKS) THREADS=4 || status=1; \
+	$(MAKE) $(ECO_CHECKS) THREADS=3 || status=1; \
 	$(MAKE) scan-shift SCAN_NETLIST=build/eco/eco.v || status=1; \
-	wait $$frozen || status=1; \
-	grep -E "^(PASS|FAIL|ERROR|OPEN|N/A|SIGNOFF)" build/signoff/p2l_engine.log; \
-	wait $$eco || status=1; \
-	grep -E "^(PASS|FAIL|ERROR|OPEN|N/A|SIGNOFF)" build/signoff/p2l_engine_eco.log; \
+	$(MAKE) $(A1_CHECKS) THREADS=3 || status=1; \
+	$(MAKE) scan-shift SCAN_NETLIST=$(A1_DIR)/a1.v || status=1; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	for level in $(SIGNOFF_LEVELS); do \
+	  grep -E "^(PASS|FAIL|ERROR|OPEN|N/A|SIGNOFF)" build/signoff/$$level.log; \
+	done; \
 	exit $$status
+
+x-check-a1: $(A1_SOURCES)
+	$(MAKE) x-check X_DESIGN=design_a1.json X_DIR=$(A1_DIR)/x_check
+
+.PHONY: x-check-a1
 
 # Power of each whole sign-off run by unit and kind (flow/power_breakdown.py), after make signoff
 power-breakdown:
-	@for name in p2l_engine p2l_engine_eco; do \
+	@for name in $(SIGNOFF_LEVELS); do \
 	  netlist=build/layout/final.v; [ $$name = p2l_engine_eco ] && netlist=build/eco/eco.v; \
+	  [ $$name = p2l_engine_a1 ] && netlist=$(A1_DIR)/a1.v; \
 	  python3 flow/power_breakdown.py --instances build/signoff/$$name/power/instances.tsv --netlist $$netlist \
 	    --limits signoff/$$name.limits.toml --report build/signoff/$$name/report.json --label $$name \
 	    > build/signoff/$$name/power_breakdown.rst || exit 1; \

@@ -37,8 +37,9 @@ ifndef SIM_TOOL
 include tools/tools.mk
 endif
 
-X_DIR := build/tests/x_check
-X_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+X_DIR ?= build/tests/x_check
+X_DESIGN ?= design.json
+X_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(X_DESIGN)"))["files"]))')
 X_FILES := $(X_RTL) tb/p2l_ref_pkg.sv tb/models/fakeram_256x64.v tb/models/fakeregfile_128x64.v \
            tb/models/fakeregfile_64x64.v tests/x_check/x_check_tb.sv
 X_SEEDS ?= 1 2
