@@ -175,6 +175,24 @@ Clocks and resets
   minimum length and release them. The engine is then enabled (CTRL reset value)
   and no register access is needed before traffic.
 
+Revisions
+=========
+
+Two revisions of the block exist, A0 and the metal revision A1, with the same
+ports, pins, outline, timing models' budgets and base layers. Software tells
+them apart by the low byte of ID (0x000): 0x01 is A0 and 0x02 is A1. The upper
+24 bits, 0x50324C, are the same in both.
+
+* On A1, a transfer to an address with no register, or a write to ID or a
+  counter, ends with ``apb_pslverr`` high in its access cycle. The APB
+  interconnect must pass the error to the master, and a driver should treat it
+  as a fault of its own access. The transfer changes no register either way.
+* On A0, ``apb_pslverr`` is tied low and such a transfer reads 0. A driver that
+  must serve both revisions reads ID first and relies on the error response
+  only where the low byte is 0x02 or higher.
+* Nothing else in the register map, the streaming ports or the core domain
+  differs between the two.
+
 Hand-off views
 ==============
 

@@ -207,7 +207,7 @@ Ports
      - out
      - 1
      - APB
-     - always 0
+     - error response (A1), always 0 in A0
    * - ``scan_en``
      - in
      - 1
@@ -438,10 +438,11 @@ map update arrives, and that update can be refused.
 Registers
 =========
 
-The registers are 32 bits wide at byte addresses. Reads of other addresses
-return 0, writes to them are ignored, and ``apb_pslverr`` is always 0.
-``apb_pready`` is 1 outside reset, so every transfer takes exactly a setup and
-an access cycle.
+The registers are 32 bits wide at byte addresses, and the word address is
+``apb_paddr[11:2]``. Reads of other addresses return 0, and writes to them and
+to read-only registers change nothing. ``apb_pready`` is 1 outside reset, so
+every transfer takes exactly a setup and an access cycle. Whether such a
+transfer also signals an error depends on the revision (see Revisions).
 
 .. list-table::
    :header-rows: 1
@@ -455,8 +456,8 @@ an access cycle.
    * - 0x000
      - ID
      - RO
-     - 0x50324C01
-     - constant
+     - 0x50324C0R
+     - constant; the low byte R is the revision (0x01 in A0, 0x02 in A1)
    * - 0x004
      - CTRL
      - RW
@@ -521,6 +522,45 @@ an access cycle.
      - ``fb_vic`` beats or headers dropped
 
 Unused bits read 0.
+
+Revisions
+---------
+
+Revision A0 is the base-layer design. Revision A1 is its first metal
+revision: it keeps every cell of A0 and changes only signal wiring, so the
+ports, timing budgets, throughput and latencies are the same. The two differ
+in the APB slice alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Item
+     - A0
+     - A1
+   * - ID
+     - 0x50324C01
+     - 0x50324C02
+   * - ``apb_pslverr``, transfer to a word with no register (read or write)
+     - 0
+     - 1 in the access cycle
+   * - ``apb_pslverr``, write to ID or a counter
+     - 0
+     - 1 in the access cycle
+   * - ``apb_pslverr``, any other cycle
+     - 0
+     - 0
+
+In A1, ``apb_pslverr`` is high in the access cycle (``apb_psel``,
+``apb_penable`` and ``apb_pready`` high) of a transfer to an address that
+holds no register, and of a write to a read-only register (ID and the ten
+counters). CTRL (0x004) and ERR (0x008) are the only writable registers, and
+0x00C and 0x038 to 0xFFC hold none. The byte offset ``apb_paddr[1:0]`` is not
+decoded. An error transfer changes no register, and its read data is 0, as in
+A0. ``apb_pslverr`` is low in every other cycle, in reset too. It is decoded
+from the live address and controls of the access cycle, so its path from the
+APB inputs has 1.0 ns of the 5.0 ns period, after the 2.0 ns input and output
+budgets.
 
 Control bits
 ------------

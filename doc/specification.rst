@@ -453,6 +453,12 @@ from the request toggle until the acknowledgment returns.
 ERR bits are set by the APB half when a snapshot update changes the matching
 counter.
 
+The read data is selected from the live address and loaded into the
+``prdata`` register at the end of the setup cycle. In revision A0
+``apb_pslverr`` is tied low. Revision A1 decodes it from the live address,
+``apb_pwrite``, select, enable and ``apb_pready`` in the access cycle, and its
+ID's low byte is 0x02 (see Metal revision A1).
+
 Wrappers
 --------
 
@@ -1243,6 +1249,72 @@ centre (R25). The floorplan check counts the spares (0.8% to 1.2% of the
 placed cells), every kind in every group, their ties and clocks, and the reach
 (at most 24 um), and fails on a layout without them. The ECO keeps every spare
 in its place.
+
+Metal revision A1
+=================
+
+Revision A1 is the first metal revision of the ECO layout, which is revision
+A0 with the frozen design. It adds the APB error response and the revision in
+ID's low byte (``interface.rst``, Revisions). Its base layers are A0's: every
+cell stays, in its place, with its size and threshold voltage, and so do fill,
+the clock tree, pins and outline. Only signal wires and vias on M1 to M7 and
+V1 to V6 change. V7, M8, V8 and M9 carry only power and are not touched.
+
+Sources
+-------
+
+``rtl/`` and ``tb/`` stay A0's, so the frozen flow, the ECO and their sign-off
+build from them unchanged. A1 is one patch of the RTL (``eco/a1_rtl.patch``)
+and one of the testbench (``eco/a1_tb.patch``), which ``make a1-sources``
+applies to copies under ``build/a1/src``. A1 has its own design file,
+``design_a1.json``, which names the two patched copies, and its synthesis
+(``make synth-a1``) runs the frozen design's script on them.
+
+Changed cones
+-------------
+
+Only ``p2l_apb_registers`` changes. ``make a1-cones`` synthesizes the module
+from both revisions and lists every compare point that differs, with
+registers paired by name. The points are ``pslverr`` and the data inputs of
+``prdata[0]`` and ``prdata[1]``, and nothing else. The patch is written
+against A0's layout netlist from these cones:
+
+* ``apb_pslverr`` is psel and penable and pready, and then ``!writable`` for a
+  write or ``!mapped`` for a read, of the word ``apb_paddr[11:2]``. A0's
+  constant driver of the port (a tie cell and its buffer) is cut off.
+* An ID read loads ``prdata`` when ``id_hit`` (read load and word 0) is high.
+  With A0's data inputs ``d0`` and ``d1`` of ``prdata[1:0]`` kept as inputs of
+  the patch, A1's are ``d0 & !id_hit`` and ``d1 | (d0 & id_hit)``. At an ID
+  read ``d0`` is 1 outside reset and 0 in it, so ``d1`` then follows the reset
+  as A1's RTL does.
+
+The patch is mapped onto the spare kinds alone, and each gate takes the
+nearest free spare of its kind. Its correctness rests on the equivalence of
+A1's routed netlist with A1's RTL, by sign-off's equiv and rtl checks and the
+project's own check.
+
+Layout
+------
+
+``make a1`` starts from A0's routed ECO database and never runs placement or
+repair. A used spare's inputs leave its group's tie cell, and the gates that
+the patch replaces stay in place with their outputs cut. Every net whose pins
+differ from A0's is ripped up and routed again: the patch's nets, the tie nets
+of the groups whose spares are used, the cut gates' old output nets and the
+nets that gained or lost a pin. Every other net keeps its wiring. Timing is
+repaired by spare buffers and routing alone.
+
+Sign-off
+--------
+
+The level ``p2l_engine_a1`` (``signoff/p2l_engine_a1.toml``) has the ECO
+level's limits and its three corners with the update's extraction rules, since
+without them the new nets would be timed on the stock rules, 8 to 12% too
+light. Its frozen check compares A1's layout with A0's ECO DEF and keeps ports,
+pins, pin order, outline, clock tree, base layers and the power layers.
+Included files cannot override one another, so the design file and the
+allowance of a constant ``apb_pslverr`` stand in each level's own
+configuration and not in the shared include.
 
 RTL freeze
 ==========
