@@ -2418,13 +2418,19 @@ module p2l_tb;
 
     // Writes during a crossing. The 4 plus 4 period bound is given for the nominal clocks. With core_clk slower
     // than apb_clk one resend round and the delivery take up to 3 apb_clk plus 7 core_clk periods, so there the
-    // run checks only that the core ends with the last value written, within a generous 8 plus 16.
+    // run checks only that the core ends with the last value written, within a generous 8 plus 16. At 1.1 times
+    // the apb_clk period the core edges drift across the apb_clk cycle, so a request toggle sent before the last
+    // one was acknowledged can fall between two core samples and be lost.
     control_follow(60, 4, 4, "nominal clocks");
     nominal = core_period;
     @(posedge core_clk);
     core_period = 2.0 * APB_PERIOD;
     wait_cycles(4);
     control_follow(40, 8, 16, "core_clk at twice the apb_clk period");
+    @(posedge core_clk);
+    core_period = 1.1 * APB_PERIOD;
+    wait_cycles(4);
+    control_follow(20, 8, 16, "core_clk at 1.1 apb_clk periods");
     @(posedge core_clk);
     core_period = nominal;
     wait_cycles(4);
@@ -2527,6 +2533,48 @@ module p2l_tb;
     append_mode = 0;
     wait_idle(30000);
     check_registers();
+    core_reset_snapshots();
+    wait_idle(30000);
+    check_registers();
+  endtask
+
+  // Core resets at every phase of the snapshot crossing, each after one bad-CRC record. A shadow copy taken while
+  // the reset is seen holds the counts from before it or zeros, never a mix. The crossing restarts in step with the
+  // release, and both pulse edges sit on a three-cycle grid of apb_clk, so after the first pulse the 1 ns offsets
+  // cover every core_clk phase of its round.
+  task automatic core_reset_snapshots();
+    logic [31:0] victims;
+    logic [31:0] crc_errors;
+    logic [31:0] victims_before;
+    logic [31:0] crc_errors_before;
+    int cleared;
+    cleared = 0;
+    for (int offset = 0; offset <= 15; offset++) begin
+      queue_victim(synthetic_victim(1, 0, 100, 100));
+      wait_idle(2000);
+      repeat (12) @(posedge apb_clk);
+      victims_before = expected_count[C_VICTIMS];
+      crc_errors_before = expected_count[C_CRC_ERRORS];
+
+      @(negedge apb_clk);
+      while (apb_cycle % 3 != 0) @(negedge apb_clk);
+      #(0.05 + real'(offset));
+      core_rst_n = 1'b0;
+      repeat (4) @(posedge apb_clk);
+      apb_read(12'h018, victims);
+      apb_read(12'h028, crc_errors);
+      @(negedge apb_clk);
+      while (apb_cycle % 3 != 0) @(negedge apb_clk);
+      #(0.05);
+      core_rst_n = 1'b1;
+      wait_out_of_reset();
+
+      if (victims == 0 && crc_errors == 0) cleared++;
+      else if (victims != victims_before || crc_errors != crc_errors_before)
+        fail($sformatf("APB VICTIMS %0d and CRC_ERRORS %0d read in a core reset at +%0d ns, expected %0d and %0d or zeros",
+                       victims, crc_errors, offset, victims_before, crc_errors_before));
+    end
+    $display("core resets across the snapshot crossing: %0d of 16 shadow copies cleared in the reset", cleared);
   endtask
 
   task automatic inject_response(input int tag);
