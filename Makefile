@@ -80,6 +80,7 @@ bench-a1: $(A1_SOURCES)
 include flow/layout.mk
 include flow/kit.mk
 include flow/eco.mk
+include flow/a1.mk
 include model/model.mk
 include tb/bench.mk
 include tests/tests.mk

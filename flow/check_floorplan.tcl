@@ -378,6 +378,17 @@ foreach inst [$block getInsts] {
 set spare_count 0
 set spare_faults {}
 set centres {}
+
+# A metal revision lists the spares it used (P2L_SPARES_USED, second column): those must have
+# left their tie cell on every input, and every other spare must still be on it
+set spares_used {}
+if {[info exists ::env(P2L_SPARES_USED)]} {
+  set stream [open [file normalize $::env(P2L_SPARES_USED)]]
+  foreach line [lrange [split [string trim [read $stream]] \n] 1 end] {
+    dict set spares_used [lindex [split $line ,] 1] 0
+  }
+  close $stream
+}
 dict for {tile members} $groups {
   set missing {}
   foreach kind [concat tie $spare_kinds] {
@@ -416,12 +427,18 @@ dict for {tile members} $groups {
     }
     if {$kind eq "tie"} continue
     incr spare_count
+    set used [dict exists $spares_used [$inst getName]]
+    if {$used} {
+      dict set spares_used [$inst getName] 1
+    }
     foreach iterm [$inst getITerms] {
       if {![$iterm isInputSignal]} continue
       set pin [[$iterm getMTerm] getName]
       set net [$iterm getNet]
       if {[string match SDFH* $name] && $pin in {CLK SE SI}} continue
-      if {$net eq "NULL" || $net ne $tie_net} {
+      if {$used && ($net eq "NULL" || $net eq $tie_net)} {
+        lappend spare_faults "[$inst getName]/$pin is used but still on its group's tie cell or open"
+      } elseif {!$used && ($net eq "NULL" || $net ne $tie_net)} {
         lappend spare_faults "[$inst getName]/$pin is not on its group's tie cell"
       }
     }
@@ -445,6 +462,15 @@ if {$share < $low || $share > $high} {
 } else {
   pass [format "%d spare cells in %d groups, %.2f%% of %d placed cells, every kind in every group, inputs tied, flops on core_clk" \
     $spare_count [dict size $groups] [expr {100 * $share}] $placed]
+}
+dict for {spare found} $spares_used {
+  if {!$found} {
+    fail "used spare $spare is not a spare of the layout"
+  }
+}
+if {[dict size $spares_used]} {
+  pass [format "%d spares used by the metal revision, %d left" [dict size $spares_used] \
+    [expr {$spare_count - [dict size $spares_used]}]]
 }
 # Reach: the distance from each placed cell to the nearest group's centre
 set farthest 0.0

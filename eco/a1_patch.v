@@ -1,0 +1,49 @@
+// Revision A1 logic on spare gates: the error response and the revision in ID's low bits.
+module a1_patch (
+  input  logic        psel,
+  input  logic        penable,
+  input  logic        pwrite,
+  input  logic        pready,
+  input  logic [11:2] paddr,
+  input  logic        prdata0_next_a0,   // D of prdata[0] in A0
+  input  logic        prdata1_next_a0,   // D of prdata[1] in A0
+  output logic        pslverr,
+  output logic        prdata0_next,
+  output logic        prdata1_next
+);
+
+  // ADDRESS DECODE
+  // Only the kinds of the spare groups are used. An AOI21 with both A inputs on one net
+  // serves as NOR2, and an OAI21 so as NAND2, so that four groups can hold the patch.
+  NOR2x1_ASAP7_75t_R  high_11_10 (.A(paddr[11]), .B(paddr[10]), .Y(zero_11_10));
+  NOR2x1_ASAP7_75t_R  high_9_8 (.A(paddr[9]), .B(paddr[8]), .Y(zero_9_8));
+  AOI21x1_ASAP7_75t_R high_7_6 (.A1(paddr[7]), .A2(paddr[7]), .B(paddr[6]), .Y(zero_7_6));
+  NAND2x1_ASAP7_75t_R high_11_8 (.A(zero_11_10), .B(zero_9_8), .Y(any_11_8));
+  INVx2_ASAP7_75t_R   high_7_6_any (.A(zero_7_6), .Y(any_7_6));
+  NOR2x1_ASAP7_75t_R  high_zero (.A(any_11_8), .B(any_7_6), .Y(word_high_zero));
+  NOR2x1_ASAP7_75t_R  low_5_4 (.A(paddr[5]), .B(paddr[4]), .Y(zero_5_4));
+  AOI21x1_ASAP7_75t_R low_3_2 (.A1(paddr[3]), .A2(paddr[3]), .B(paddr[2]), .Y(zero_3_2));
+  XOR2x1_ASAP7_75t_R  low_ctrl_err (.A(paddr[3]), .B(paddr[2]), .Y(one_of_3_2));
+
+  // ERROR RESPONSE
+  // Words 3, 14 and 15 of the low nibble are unmapped, and a write needs word 1 or 2
+  AO22x1_ASAP7_75t_R  low_unmapped_term (.A1(zero_5_4), .A2(paddr[2]), .B1(paddr[5]), .B2(paddr[4]), .Y(low_3_or_high));
+  NAND2x1_ASAP7_75t_R low_mapped (.A(paddr[3]), .B(low_3_or_high), .Y(word_low_mapped));
+  INVx2_ASAP7_75t_R   read (.A(pwrite), .Y(not_write));
+  AO22x1_ASAP7_75t_R  low_allowed (.A1(not_write), .A2(word_low_mapped), .B1(zero_5_4), .B2(one_of_3_2), .Y(access_low_allowed));
+  NAND2x1_ASAP7_75t_R enable_ready (.A(penable), .B(pready), .Y(not_enable_ready));
+  INVx2_ASAP7_75t_R   access (.A(not_enable_ready), .Y(enable_ready));
+  NAND2x1_ASAP7_75t_R access_phase (.A(psel), .B(enable_ready), .Y(not_access_phase));
+  AOI21x1_ASAP7_75t_R error (.A1(word_high_zero), .A2(access_low_allowed), .B(not_access_phase), .Y(pslverr));
+
+  // ID READ
+  // prdata[0] is cleared and prdata[1] set where A0 loaded ID's low bits 01
+  OAI21x1_ASAP7_75t_R read_load (.A1(psel), .A2(psel), .B(not_enable_ready), .Y(not_read_load));
+  OAI21x1_ASAP7_75t_R low_zero (.A1(zero_5_4), .A2(zero_5_4), .B(zero_3_2), .Y(not_low_zero));
+  INVx2_ASAP7_75t_R   low_zero_word (.A(not_low_zero), .Y(word_low_zero));
+  OAI21x1_ASAP7_75t_R identifier (.A1(word_high_zero), .A2(word_high_zero), .B(word_low_zero), .Y(not_identifier));
+  AOI21x1_ASAP7_75t_R identifier_read (.A1(not_read_load), .A2(not_read_load), .B(not_identifier), .Y(identifier_load));
+  AO22x1_ASAP7_75t_R  bit0 (.A1(prdata0_next_a0), .A2(not_read_load), .B1(prdata0_next_a0), .B2(not_identifier), .Y(prdata0_next));
+  AO22x1_ASAP7_75t_R  bit1 (.A1(identifier_load), .A2(prdata0_next_a0), .B1(prdata1_next_a0), .B2(prdata1_next_a0), .Y(prdata1_next));
+
+endmodule
