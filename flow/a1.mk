@@ -8,13 +8,10 @@ A1_SCRIPTS := flow/settings.tcl flow/a1.tcl eco/a1_patch.v constraints/p2l_engin
   constraints/p2l_engine_shift.sdc tools/hooks/route.tcl tools/hooks/eco.tcl
 A1_ENV := P2L_A1_START=$(A1_START) P2L_KIT_DIR=$(ECO_KIT) P2L_A1_DIR=$(A1_DIR)
 
-# A metal revision starts from the released database as it is. A0's ECO outputs are read
-# through a content stamp and are never rebuilt from here, so that a newer date on a script
-# of the ECO stage cannot lay out A0 anew under A1.
-$(A1_DIR)/inputs.sha: FORCE
-	@for file in $(A1_START) $(A1_START_VIEWS); do \
-	  test -f $$file || { echo "A0's ECO output $$file is missing; make eco builds it"; exit 1; }; \
-	done
+# A metal revision starts from A0's ECO database as it is. Its outputs are built when
+# missing and then read through a content stamp, so that a newer date on a script of the
+# ECO stage alone does not lay out A0 anew under A1.
+$(A1_DIR)/inputs.sha: FORCE | $(A1_START) $(A1_START_VIEWS)
 	$(call stamp,$@,$(A1_START) $(A1_START_VIEWS) $(A1_SCRIPTS) $(ECO_KIT_FILES))
 
 # Runs flow/a1.tcl with the variables $(1) and shows the end of its log when it fails
