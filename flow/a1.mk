@@ -97,3 +97,5 @@ views-a1: a1
 	done
 
 .PHONY: views-a1
+
+views: views-a1
