@@ -56,8 +56,9 @@ $(A1_DIR)/a1.png: $(A1_DIR)/a1.odb $(A1_DIR)/a1.def flow/picture.tcl
 $(A1_REPORTS)/a1_%_summary.rpt: $(A1_DIR)/a1.odb
 	$(call a1_session,P2L_A1_STEP=report P2L_A1_MODE=$*,a1_$*)
 
-$(A1_REPORTS)/summary.rpt: $(A1_REPORTS)/a1_func_summary.rpt $(A1_REPORTS)/a1_shift_summary.rpt
-	cat $(ECO_DIR)/reports/after_func_summary.rpt $(ECO_DIR)/reports/after_shift_summary.rpt $^ > $@
+$(A1_REPORTS)/summary.rpt: $(ECO_REPORTS)/after_func_summary.rpt $(ECO_REPORTS)/after_shift_summary.rpt \
+  $(A1_REPORTS)/a1_func_summary.rpt $(A1_REPORTS)/a1_shift_summary.rpt
+	cat $^ > $@
 	@cat $@
 
 a1: $(A1_REPORTS)/summary.rpt $(A1_REPORTS)/nets.rpt $(A1_REPORTS)/gds_layers.rpt $(A1_DIR)/a1.png
