@@ -51,6 +51,15 @@ $(A1_DIR)/a1.png: $(A1_DIR)/a1.odb $(A1_DIR)/a1.def flow/picture.tcl
 	P2L_LAYOUT_DIR=$(A1_DIR) P2L_PICTURE_STAGE=a1 QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -no_init -exit flow/picture.tcl > $(A1_LOGS)/picture.log 2>&1
 
+# Close-up of the patch: the spare groups it uses and the APB pins, with the wiring of the
+# rerouted nets alone
+A1_CLOSE_UP_AREA ?= 80 115 160 157.68
+
+$(A1_DIR)/a1_patch.png: $(A1_DIR)/a1.odb $(A1_DIR)/a1.def $(A1_DIR)/rerouted_nets.txt flow/picture.tcl
+	P2L_LAYOUT_DIR=$(A1_DIR) P2L_PICTURE_STAGE=a1 P2L_PICTURE=$@ P2L_PICTURE_RESOLUTION=0.05 \
+	  P2L_PICTURE_AREA="$(A1_CLOSE_UP_AREA)" P2L_PICTURE_NETS=$(A1_DIR)/rerouted_nets.txt QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -no_init -exit flow/picture.tcl > $(A1_LOGS)/picture_patch.log 2>&1
+
 # TIMING OF A1
 # One session for each mode, as for the ECO
 $(A1_REPORTS)/a1_%_summary.rpt: $(A1_DIR)/a1.odb
@@ -61,7 +70,8 @@ $(A1_REPORTS)/summary.rpt: $(ECO_REPORTS)/after_func_summary.rpt $(ECO_REPORTS)/
 	cat $^ > $@
 	@cat $@
 
-a1: $(A1_REPORTS)/summary.rpt $(A1_REPORTS)/nets.rpt $(A1_REPORTS)/gds_layers.rpt $(A1_DIR)/a1.png
+a1: $(A1_REPORTS)/summary.rpt $(A1_REPORTS)/nets.rpt $(A1_REPORTS)/gds_layers.rpt $(A1_DIR)/a1.png \
+  $(A1_DIR)/a1_patch.png
 
 # OWN CHECKS OF A1
 # The floorplan check takes the used spares off the tie rule, and the cell check holds A1
@@ -88,7 +98,7 @@ scan-shift-a1: $(A1_DIR)/a1.v
 
 # HAND-OFF VIEWS OF A1
 A1_VIEW_DIR := $(VIEW_DIR)/a1
-A1_VIEW_FILES := a1.odb a1.def a1.gds a1.v a1.spef a1.png spares_used.csv cut_gates.txt rerouted_nets.txt \
+A1_VIEW_FILES := a1.odb a1.def a1.gds a1.v a1.spef a1.png a1_patch.png spares_used.csv cut_gates.txt rerouted_nets.txt \
   reports/nets.rpt reports/gds_layers.rpt reports/summary.rpt
 
 views-a1: a1

@@ -29,10 +29,28 @@ foreach net [[ord::get_db_block] getNets] {
     }
   }
 }
+# A close-up may keep the wiring of listed nets alone, one name a line in P2L_PICTURE_NETS
+if {[info exists ::env(P2L_PICTURE_NETS)]} {
+  set channel [open $::env(P2L_PICTURE_NETS)]
+  set kept [lsearch -all -inline -not [split [read $channel] \n] {}]
+  close $channel
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getName] in $kept} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+}
+
 # Microns a pixel: 0.1 for inspection, coarser for the README
 set resolution 0.1
 if {[info exists ::env(P2L_PICTURE_RESOLUTION)]} {
   set resolution $::env(P2L_PICTURE_RESOLUTION)
 }
-save_image -resolution $resolution $picture
+set area {}
+if {[info exists ::env(P2L_PICTURE_AREA)]} {
+  set area [list -area $::env(P2L_PICTURE_AREA)]
+}
+save_image -resolution $resolution {*}$area $picture
 puts "wrote $picture"
