@@ -56,7 +56,7 @@ $(A1_DIR)/a1.png: $(A1_DIR)/a1.odb $(A1_DIR)/a1.def flow/picture.tcl
 A1_CLOSE_UP_AREA ?= 80 115 160 157.68
 
 $(A1_DIR)/a1_patch.png: $(A1_DIR)/a1.odb $(A1_DIR)/a1.def $(A1_DIR)/rerouted_nets.txt flow/picture.tcl
-	P2L_LAYOUT_DIR=$(A1_DIR) P2L_PICTURE_STAGE=a1 P2L_PICTURE=$@ P2L_PICTURE_RESOLUTION=0.05 \
+	P2L_LAYOUT_DIR=$(A1_DIR) P2L_PICTURE_STAGE=a1 P2L_PICTURE=$@ P2L_PICTURE_RESOLUTION=0.08 \
 	  P2L_PICTURE_AREA="$(A1_CLOSE_UP_AREA)" P2L_PICTURE_NETS=$(A1_DIR)/rerouted_nets.txt QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -no_init -exit flow/picture.tcl > $(A1_LOGS)/picture_patch.log 2>&1
 
