@@ -42,7 +42,10 @@ module p2l_tb;
     core_period = 1.0;
     void'($value$plusargs("period_ns=%f", core_period));
     core_clk = 1'b0;
-    forever #(core_period / 2.0) core_clk = ~core_clk;
+    forever begin
+      #(core_period / 2.0) core_clk = ~core_clk;
+      if (core_clk) p2l_macro_clock::core_rise = $realtime;
+    end
   end
 
   // Edges of apb_clk are kept 0.2 ns off the core edges so that no reset or data change meets both.

@@ -1,4 +1,13 @@
 // Behavioural model of the 256x64 single-port SRAM macro.
+`ifndef P2L_MACRO_CLOCK
+`define P2L_MACRO_CLOCK
+// Time of the last rising edge of core_clk, which the bench sets in the step that makes the edge.
+// Every model declares it unless an earlier file has, so that each model also builds alone.
+package p2l_macro_clock;
+  realtime core_rise = 0.0;
+endpackage
+`endif
+
 module fakeram_256x64 (
   input  wire        clk,
   input  wire        ce_in,
@@ -21,6 +30,15 @@ module fakeram_256x64 (
         rd_out <= {64{1'bx}};
       end
     end
+  end
+
+  // CLOCK CHECK
+  // A clock pin may rise only with core_clk. The check sits here because the netlists keep the model
+  // but flatten the clock gates in front of it.
+  always @(posedge clk) begin
+    if ($realtime != p2l_macro_clock::core_rise)
+      $error("%m: clk rose at %0.3f ns, off the rising edge of core_clk at %0.3f ns", $realtime,
+             p2l_macro_clock::core_rise);
   end
 
 endmodule

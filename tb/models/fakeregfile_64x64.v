@@ -1,4 +1,13 @@
 // Behavioural model of the 64x64 register file with one write and one read port.
+`ifndef P2L_MACRO_CLOCK
+`define P2L_MACRO_CLOCK
+// Time of the last rising edge of core_clk, which the bench sets in the step that makes the edge.
+// Every model declares it unless an earlier file has, so that each model also builds alone.
+package p2l_macro_clock;
+  realtime core_rise = 0.0;
+endpackage
+`endif
+
 module fakeregfile_64x64 (
   input  wire        wclk,
   input  wire        wen_in,
@@ -27,6 +36,21 @@ module fakeregfile_64x64 (
     if (ren_in === 1'b1) begin
       rdata_out <= memory[raddr_in];
     end
+  end
+
+  // CLOCK CHECK
+  // A clock pin may rise only with core_clk. The check sits here because the netlists keep the model
+  // but flatten the clock gates in front of it.
+  always @(posedge wclk) begin
+    if ($realtime != p2l_macro_clock::core_rise)
+      $error("%m: wclk rose at %0.3f ns, off the rising edge of core_clk at %0.3f ns", $realtime,
+             p2l_macro_clock::core_rise);
+  end
+
+  always @(posedge rclk) begin
+    if ($realtime != p2l_macro_clock::core_rise)
+      $error("%m: rclk rose at %0.3f ns, off the rising edge of core_clk at %0.3f ns", $realtime,
+             p2l_macro_clock::core_rise);
   end
 
 endmodule
