@@ -9,7 +9,7 @@
    localparam int MAX_REPORTED = 30;
  
    // LAST RECORDS OF A SHAPED VICTIM
-@@ -1587,7 +1587,9 @@
+@@ -1590,7 +1590,9 @@
        if (apb_quiet && apb_pready !== 1'b0) fail("apb_pready not low in reset");
        if (apb_quiet && apb_prdata !== 32'h0) fail("apb_prdata not 0 in reset");
        if (!apb_quiet && apb_pready !== 1'b1) fail("apb_pready not high out of reset");
@@ -20,7 +20,7 @@
      end
      // shadow counters restart from 0, so the first snapshot sets the bit of every nonzero counter
      if (!apb_samples[RESET_DELAY] && apb_samples[RESET_DELAY + 1]) begin
-@@ -2554,6 +2556,124 @@
+@@ -2605,6 +2607,124 @@
      inject_response(tag);
    endtask
  
@@ -145,7 +145,7 @@
    task automatic run_errors();
      logic [31:0] value;
      logic [127:0] data;
-@@ -2629,6 +2749,10 @@
+@@ -2680,6 +2800,10 @@
      ack_latency = 16;
      wait_idle(20000);
      check_registers();
