@@ -10,7 +10,9 @@ with the first review's fixes in it. DR-15 came from the protocol model.
 DR-16 to DR-20 came from a review, by one reader with only the requirements
 and the plan, of the plan's sections on the late kit update, spare cells and
 macro clock gating. DR-21 came from the trace of release 1.3's hold buffers
-(R32, ``runs/r32_release_1_4.rst``).
+(R32, ``runs/r32_release_1_4.rst``). DR-22 to DR-24 came from a review, by one
+reader with the requirements and the plan, of the plan's section on the metal
+revision A1.
 RV-1 to RV-4 came from a review of the signed-off design (R7), and RV-5 to
 RV-10 from the review of the RV-1 format change, made from the specification
 and the change alone before the RTL. RV-11 to RV-14 came the same way from the
@@ -299,6 +301,51 @@ is in and its checks pass.
        sign-off's equivalence and the scan shift through all 8 chains of both
        netlists (R39, R40)
      - closed
+   * - DR-22
+     - The ECO level's corners with the updated extraction rules stand only
+       in the ECO level's own configuration. A1's configuration without them
+       extracts with the kit's stock rules, 12% less wire capacitance on M1
+       to M4 and 8% on M5 to M7, so the new nets between spare groups and
+       every inherited path read too much slack.
+     - medium
+     - In A1's configuration: the same three corners with the updated rules
+       as the ECO level.
+     - A1's sign-off timing logs naming the updated rules at SS, TT and FF,
+       and the same slack as A0's ECO on paths that A1 does not touch
+       (R45, R48)
+     - open
+   * - DR-23
+     - The shared include sets the design file, which names A0's APB slice
+       and bench, and allows ``apb_pslverr`` as a constant output. Included
+       files cannot override one another, so the A1 level would check A0's
+       RTL: rtl fails on ``prdata[1:0]`` and ``apb_pslverr``, the gate
+       simulation fails at the first ID read, and bench, coverage and mutants
+       prove nothing about A1. A0's bench already has the twelve runs that
+       the bench allows.
+     - medium
+     - In the configurations: the design file and the ``apb_pslverr``
+       allowance stand in each level's own file; A1's names
+       ``design_a1.json``, whose RTL and bench are the patched copies, and
+       the address sweep goes into the ``errors`` run.
+     - sign-off of A1 with design, bench, rtl and gatesim listing the patched
+       files and passing, and A0's two levels passing unchanged (R46 to R48)
+     - open
+   * - DR-24
+     - Every spare input sits on its group's dont_touch tie net. Routing only
+       the new nets and holding every other net's wiring leaves the tie wire
+       on a used spare's pin, and the old wire of a replaced gate (A0's
+       constant driver of ``apb_pslverr``) on its former loads, so the patch
+       is shorted to tie-low or has two drivers.
+     - high
+     - In the A1 stage: every net whose pins differ from A0's is ripped up
+       and routed again, the tie nets of the five groups used and the cut
+       buffer's old output net included, with their dont_touch lifted for
+       the edit.
+     - sign-off's routing and lvs checks on A1, and the 45 rerouted nets
+       equal to the 45 nets whose pins differ between A0's and A1's DEF, with
+       no other net's wiring changed (``build/a1/reports/nets.rpt``, R44,
+       R48)
+     - open
    * - RV-1
      - A victim segment in which every record is live, at map latency 60.
        ``rl`` carries 128 entries and then the end-of-segment marker, 129
