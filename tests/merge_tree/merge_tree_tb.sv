@@ -76,7 +76,10 @@ module merge_tree_tb;
 
   initial begin
     clk = 1'b0;
-    forever #0.5 clk = ~clk;
+    forever begin
+      #0.5 clk = ~clk;
+      if (clk) p2l_macro_clock::core_rise = $realtime;
+    end
   end
 
   // DESIGN

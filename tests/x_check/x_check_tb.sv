@@ -50,7 +50,10 @@ module x_check_tb;
 
   initial begin
     core_clk = 1'b0;
-    forever #(CORE_PERIOD / 2.0) core_clk = ~core_clk;
+    forever begin
+      #(CORE_PERIOD / 2.0) core_clk = ~core_clk;
+      if (core_clk) p2l_macro_clock::core_rise = $realtime;
+    end
   end
 
   initial begin
