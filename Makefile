@@ -103,7 +103,7 @@ ci: a1-sources
 # by the project's own checks. SIGNOFF_FLAGS passes --record or --release. Outside CI.
 SIGNOFF_FLAGS ?=
 OWN_CHECKS := check-floorplan check-floorplan-final check-cells x-check equiv-final
-ECO_CHECKS := check-floorplan-eco check-cells-eco
+ECO_CHECKS := check-floorplan-eco check-cells-eco x-check equiv-eco
 A1_CHECKS := check-floorplan-a1 check-cells-a1 x-check-a1 equiv-a1
 SIGNOFF_LEVELS := p2l_engine p2l_engine_eco p2l_engine_a1
 
@@ -115,11 +115,11 @@ signoff: build/layout/final.gds build/eco/eco.gds build/eco/reports/summary.rpt 
 	    > build/signoff/$$level.log 2>&1 & pids="$$pids $$!"; sleep 60; \
 	done; \
 	status=0; \
-	$(MAKE) $(OWN_CHECKS) THREADS=3 || status=1; \
+	$(MAKE) -k $(OWN_CHECKS) THREADS=3 || status=1; \
 	$(MAKE) scan-shift SCAN_NETLIST=build/layout/final.v || status=1; \
-	$(MAKE) $(ECO_CHECKS) THREADS=3 || status=1; \
+	$(MAKE) -k $(ECO_CHECKS) THREADS=3 || status=1; \
 	$(MAKE) scan-shift SCAN_NETLIST=build/eco/eco.v || status=1; \
-	$(MAKE) $(A1_CHECKS) THREADS=3 || status=1; \
+	$(MAKE) -k $(A1_CHECKS) THREADS=3 || status=1; \
 	$(MAKE) scan-shift SCAN_NETLIST=$(A1_DIR)/a1.v || status=1; \
 	for pid in $$pids; do wait $$pid || status=1; done; \
 	for level in $(SIGNOFF_LEVELS); do \
@@ -127,10 +127,14 @@ signoff: build/layout/final.gds build/eco/eco.gds build/eco/reports/summary.rpt 
 	done; \
 	exit $$status
 
+# Equivalence of the ECO's routed netlist with A0's RTL
+equiv-eco: build/eco/eco.v
+	$(call equiv_netlist,build/eco/eco.v,build/eco/equiv)
+
 x-check-a1: $(A1_SOURCES)
 	$(MAKE) x-check X_DESIGN=design_a1.json X_DIR=$(A1_DIR)/x_check
 
-.PHONY: x-check-a1
+.PHONY: x-check-a1 equiv-eco
 
 # Power of each whole sign-off run by unit and kind (flow/power_breakdown.py), after make signoff
 power-breakdown:
