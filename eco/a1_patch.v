@@ -26,7 +26,8 @@ module a1_patch (
   XOR2x1_ASAP7_75t_R  low_ctrl_err (.A(paddr[3]), .B(paddr[2]), .Y(one_of_3_2));
 
   // ERROR RESPONSE
-  // Words 3, 14 and 15 of the low nibble are unmapped, and a write needs word 1 or 2
+  // Words 3, 14 and 15 of the low nibble are unmapped, and a write needs word 1 or 2. The
+  // output keeps a buffer of its own, as every port does.
   AO22x1_ASAP7_75t_R  low_unmapped_term (.A1(zero_5_4), .A2(paddr[2]), .B1(paddr[5]), .B2(paddr[4]), .Y(low_3_or_high));
   NAND2x1_ASAP7_75t_R low_mapped (.A(paddr[3]), .B(low_3_or_high), .Y(word_low_mapped));
   INVx2_ASAP7_75t_R   read (.A(pwrite), .Y(not_write));
@@ -34,7 +35,8 @@ module a1_patch (
   NAND2x1_ASAP7_75t_R enable_ready (.A(penable), .B(pready), .Y(not_enable_ready));
   INVx2_ASAP7_75t_R   access (.A(not_enable_ready), .Y(enable_ready));
   NAND2x1_ASAP7_75t_R access_phase (.A(psel), .B(enable_ready), .Y(not_access_phase));
-  AOI21x1_ASAP7_75t_R error (.A1(word_high_zero), .A2(access_low_allowed), .B(not_access_phase), .Y(pslverr));
+  AOI21x1_ASAP7_75t_R error (.A1(word_high_zero), .A2(access_low_allowed), .B(not_access_phase), .Y(error_response));
+  BUFx4_ASAP7_75t_R   output_buffer (.A(error_response), .Y(pslverr));
 
   // ID READ
   // prdata[0] is cleared and prdata[1] set where A0 loaded ID's low bits 01
