@@ -235,30 +235,16 @@ proc driver_of {net} {
 }
 set prdata0_flop {u_apb.u_registers.prdata[0]$_DFFE_PP_}
 set prdata1_flop {u_apb.u_registers.prdata[1]$_DFFE_PP_}
-# Every port keeps its own buffer, so the APB inputs are taken after their input buffers
-proc buffered_input {port} {
-  set loads [[port_net $port] getITerms]
-  if {[llength $loads] != 1 || ![regexp {^(BUF|HB)} [[[[lindex $loads 0] getInst] getMaster] getName]]} {
-    error "input $port does not drive a single buffer"
-  }
-  set buffer [[lindex $loads 0] getInst]
-  foreach iterm [$buffer getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [$iterm getNet]
-    }
-  }
-  error "input buffer of $port drives no net"
-}
 set pready_buffer [[driver_of [port_net apb_pready]] getInst]
 set inputs [dict create \
-  psel [buffered_input apb_psel] \
-  penable [buffered_input apb_penable] \
-  pwrite [buffered_input apb_pwrite] \
+  psel [port_net apb_psel] \
+  penable [port_net apb_penable] \
+  pwrite [port_net apb_pwrite] \
   pready [[$pready_buffer findITerm A] getNet] \
   prdata0_next_a0 [pin_net $prdata0_flop D] \
   prdata1_next_a0 [pin_net $prdata1_flop D]]
 for {set bit 2} {$bit <= 11} {incr bit} {
-  dict set inputs "paddr\[$bit\]" [buffered_input "apb_paddr\[$bit\]"]
+  dict set inputs "paddr\[$bit\]" [port_net "apb_paddr\[$bit\]"]
 }
 set outputs [dict create \
   pslverr [list port apb_pslverr] \
