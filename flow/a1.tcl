@@ -301,9 +301,11 @@ foreach inst [$block getInsts] {
 }
 
 # CHOICE OF SPARES
-# In topological order of the patch, each gate takes the free spare of its master nearest to
-# the centroid of what it connects: A0's terminals of its inputs and outputs, and the spares
-# already chosen for the patch gates that drive it
+# Each gate takes the free spare of its master nearest to the centroid of what it connects:
+# A0's terminals of its inputs and outputs, and the spares already chosen for the patch
+# gates that drive it. The gates that drive A0's pins (the prdata D inputs and the port) go
+# first, by those pins alone, because the old D drivers are small cells that cannot drive a
+# long wire. The rest follow in topological order.
 set drivers {}
 dict for {name gate} $gates {
   lassign $gate master pins
@@ -311,44 +313,52 @@ dict for {name gate} $gates {
 }
 set order {}
 set placed {}
-set chosen {}
+proc place_gate {name} {
+  global gates fixed_points drivers placed free order
+  lassign [dict get $gates $name] master pins
+  set points {}
+  dict for {pin net} $pins {
+    if {[dict exists $fixed_points $net]} {
+      lappend points {*}[dict get $fixed_points $net]
+    } elseif {$pin ne "Y" && [dict exists $drivers $net] && [dict exists $placed [dict get $drivers $net]]} {
+      lappend points [lrange [dict get $placed [dict get $drivers $net]] 1 2]
+    }
+  }
+  set cx 0.0
+  set cy 0.0
+  foreach point $points {
+    set cx [expr {$cx + [lindex $point 0] / [llength $points]}]
+    set cy [expr {$cy + [lindex $point 1] / [llength $points]}]
+  }
+  if {![dict exists $free $master] || ![llength [dict get $free $master]]} {
+    error "no free spare $master left for $name"
+  }
+  set ranked [lsort -real -index 0 [lmap spare [lsort -index 0 [dict get $free $master]] {
+    lassign $spare spare_name x y
+    list [expr {hypot($x - $cx, $y - $cy)}] $spare_name $x $y
+  }]]
+  lassign [lindex $ranked 0] distance spare_name x y
+  dict set free $master [lsearch -all -inline -not -index 0 [dict get $free $master] $spare_name]
+  dict set placed $name [list $spare_name $x $y]
+  lappend order $name
+}
+dict for {name gate} $gates {
+  if {[dict exists $outputs [dict get [lindex $gate 1] Y]]} {
+    place_gate $name
+  }
+}
 while {[llength $order] < [dict size $gates]} {
   set progress 0
   dict for {name gate} $gates {
     if {[dict exists $placed $name]} continue
-    lassign $gate master pins
     set ready 1
-    dict for {pin net} $pins {
+    dict for {pin net} [lindex $gate 1] {
       if {$pin ne "Y" && [dict exists $drivers $net] && ![dict exists $placed [dict get $drivers $net]]} {
         set ready 0
       }
     }
     if {!$ready} continue
-    set points {}
-    dict for {pin net} $pins {
-      if {[dict exists $fixed_points $net]} {
-        lappend points {*}[dict get $fixed_points $net]
-      } elseif {$pin ne "Y" && [dict exists $drivers $net]} {
-        lappend points [lrange [dict get $placed [dict get $drivers $net]] 1 2]
-      }
-    }
-    set cx 0.0
-    set cy 0.0
-    foreach point $points {
-      set cx [expr {$cx + [lindex $point 0] / [llength $points]}]
-      set cy [expr {$cy + [lindex $point 1] / [llength $points]}]
-    }
-    if {![dict exists $free $master] || ![llength [dict get $free $master]]} {
-      error "no free spare $master left for $name"
-    }
-    set ranked [lsort -real -index 0 [lmap spare [lsort -index 0 [dict get $free $master]] {
-      lassign $spare spare_name x y
-      list [expr {hypot($x - $cx, $y - $cy)}] $spare_name $x $y
-    }]]
-    lassign [lindex $ranked 0] distance spare_name x y
-    dict set free $master [lsearch -all -inline -not -index 0 [dict get $free $master] $spare_name]
-    dict set placed $name [list $spare_name $x $y]
-    lappend order $name
+    place_gate $name
     set progress 1
   }
   if {!$progress} {
