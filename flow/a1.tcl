@@ -464,7 +464,38 @@ set route_iterations 64
 if {[info exists ::env(P2L_A1_ROUTE_ITERATIONS)]} {
   set route_iterations $::env(P2L_A1_ROUTE_ITERATIONS)
 }
-detailed_route -output_drc $report_dir/a1_drc.rpt -droute_end_iter $route_iterations -verbose 1 {*}$route_options
+# The router may move a neighbour's wire to clear a short with a new one (dont_touch does
+# not stop it). Such a route is taken back and tried again with the router's next seed,
+# since every other net must keep its wiring; the last try stands and the checks judge it.
+set rerouted_set {}
+foreach name $rerouted {
+  dict set rerouted_set $name 1
+}
+proc disturbed_nets {} {
+  global start_wiring rerouted_set
+  set now_wiring [net_wiring]
+  set disturbed {}
+  dict for {name wiring} $start_wiring {
+    if {[dict exists $rerouted_set $name]} continue
+    if {![dict exists $now_wiring $name] || [dict get $now_wiring $name] ne $wiring} {
+      lappend disturbed $name
+    }
+  }
+  return $disturbed
+}
+set route_seeds {0 1 2 3}
+foreach route_seed $route_seeds {
+  begin_trial
+  detailed_route -or_seed $route_seed -output_drc $report_dir/a1_drc.rpt -droute_end_iter $route_iterations \
+    -verbose 1 {*}$route_options
+  set disturbed [disturbed_nets]
+  puts "Route with seed $route_seed: [detailed_route_num_drvs] violations, [llength $disturbed] other nets moved"
+  if {![llength $disturbed] || $route_seed == [lindex $route_seeds end]} {
+    end_trial -keep
+    break
+  }
+  end_trial -undo
+}
 set route_violations [detailed_route_num_drvs]
 puts "Detailed routing done after [expr {[clock seconds] - $start}] s, $route_violations violations"
 
@@ -497,17 +528,7 @@ if {[dict size $now_places] != [dict size $start_places]} {
   lappend changed_cells "cell count [dict size $start_places] became [dict size $now_places]"
 }
 set now_wiring [net_wiring]
-set rerouted_set {}
-foreach name $rerouted {
-  dict set rerouted_set $name 1
-}
-set disturbed {}
-dict for {name wiring} $start_wiring {
-  if {[dict exists $rerouted_set $name]} continue
-  if {![dict exists $now_wiring $name] || [dict get $now_wiring $name] ne $wiring} {
-    lappend disturbed $name
-  }
-}
+set disturbed [disturbed_nets]
 set unrouted {}
 foreach name $rerouted {
   set net [$block findNet $name]
@@ -575,6 +596,7 @@ foreach {label value} [list \
   "gates cut off" [llength $cut] \
   "nets routed again" [llength $rerouted] \
   "other nets with changed wiring" [llength $disturbed] \
+  "router seed of the route kept" $route_seed \
   "cells changed" [llength $changed_cells] \
   "router violations" $route_violations \
   "DRC violations" $drc_violations] {
