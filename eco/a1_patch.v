@@ -12,6 +12,11 @@ module a1_patch (
   output logic        prdata1_next
 );
 
+  // OLD DATA
+  // A0's D driver of prdata[0] is a small cell beside the flop, and meets the two data gates
+  // through a spare buffer; the slew of its net at SS was 325 ps against 320 without it
+  BUFx2_ASAP7_75t_R   prdata0_buffer (.A(prdata0_next_a0), .Y(prdata0_old));
+
   // INPUT BUFFERS
   // The patch meets each APB input through a spare buffer of its own beside the port's
   // own input buffer, so that every port still meets a buffer first.
@@ -62,7 +67,7 @@ module a1_patch (
   INVx2_ASAP7_75t_R   low_zero_word (.A(not_low_zero), .Y(word_low_zero));
   OAI21x1_ASAP7_75t_R identifier (.A1(word_high_zero), .A2(word_high_zero), .B(word_low_zero), .Y(not_identifier));
   AOI21x1_ASAP7_75t_R identifier_read (.A1(not_read_load), .A2(not_read_load), .B(not_identifier), .Y(identifier_load));
-  AO22x1_ASAP7_75t_R  bit0 (.A1(prdata0_next_a0), .A2(not_read_load), .B1(prdata0_next_a0), .B2(not_identifier), .Y(prdata0_next));
-  AO22x1_ASAP7_75t_R  bit1 (.A1(identifier_load), .A2(prdata0_next_a0), .B1(prdata1_next_a0), .B2(prdata1_next_a0), .Y(prdata1_next));
+  AO22x1_ASAP7_75t_R  bit0 (.A1(prdata0_old), .A2(not_read_load), .B1(prdata0_old), .B2(not_identifier), .Y(prdata0_next));
+  AO22x1_ASAP7_75t_R  bit1 (.A1(identifier_load), .A2(prdata0_old), .B1(prdata1_next_a0), .B2(prdata1_next_a0), .Y(prdata1_next));
 
 endmodule
