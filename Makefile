@@ -92,7 +92,7 @@ clean:
 SIGNOFF_CONFIG := signoff/p2l_engine.toml
 CI_CHECKS := lock,design,bench,coverage,mutants
 
-ci: a1-sources
+ci: a1-sources kit
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) --out build/signoff/ci -j $(THREADS)
 	signoff run signoff/p2l_engine_a1.toml --only $(CI_CHECKS) --out build/signoff/ci_a1 -j $(THREADS)
 	signoff validate signoff/p2l_engine_eco.toml
