@@ -1288,20 +1288,29 @@ against A0's layout netlist from these cones:
   read ``d0`` is 1 outside reset and 0 in it, so ``d1`` then follows the reset
   as A1's RTL does.
 
-The patch is mapped onto the spare kinds alone, and each gate takes the
-nearest free spare of its kind. Its correctness rests on the equivalence of
-A1's routed netlist with A1's RTL, by sign-off's equiv and rtl checks and the
-project's own check.
+The patch (``eco/a1_patch.v``) is mapped onto the spare kinds alone, 39
+gates. Each APB input meets it through a spare buffer beside the port's own
+input buffer, since every port must meet a buffer first, ``apb_pslverr`` is
+driven through a spare BUFx4, and A0's small D driver of ``prdata[0]`` meets
+the two data gates through a spare BUFx2. Its correctness rests on the
+equivalence of A1's routed netlist with A1's RTL, by sign-off's equiv and rtl
+checks and the project's own check.
 
 Layout
 ------
 
 ``make a1`` starts from A0's routed ECO database and never runs placement or
-repair. A used spare's inputs leave its group's tie cell, and the gates that
-the patch replaces stay in place with their outputs cut. Every net whose pins
-differ from A0's is ripped up and routed again: the patch's nets, the tie nets
-of the groups whose spares are used, the cut gates' old output nets and the
-nets that gained or lost a pin. Every other net keeps its wiring. Timing is
+repair. The gates that drive A0's pins take the free spare of their kind
+nearest to those pins first, and the rest follow in topological order, each on
+the free spare of its kind nearest to the centroid of what it connects. A used
+spare's inputs leave its group's tie cell, and the gates that the patch
+replaces stay in place with their outputs cut. Every net whose pins differ
+from A0's is ripped up and routed again: the patch's nets, the tie nets of the
+groups whose spares are used, the cut gates' old output nets and the nets that
+gained or lost a pin. Every other net keeps its wiring. The router can move a
+neighbour's wire to clear a short with a new net, so a route that does is
+taken back and tried again with the router's next seed (up to four tries),
+and the stage stops if a net outside its list still changed. Timing is
 repaired by spare buffers and routing alone.
 
 Sign-off
