@@ -53,7 +53,7 @@ $(A1_DIR)/a1.png: $(A1_DIR)/a1.odb $(A1_DIR)/a1.def flow/picture.tcl
 
 # Close-up of the patch: the spare groups it uses and the APB pins, with the wiring of the
 # rerouted nets alone
-A1_CLOSE_UP_AREA ?= 80 115 160 157.68
+A1_CLOSE_UP_AREA ?= 80 95 160 157.68
 
 $(A1_DIR)/a1_patch.png: $(A1_DIR)/a1.odb $(A1_DIR)/a1.def $(A1_DIR)/rerouted_nets.txt flow/picture.tcl
 	P2L_LAYOUT_DIR=$(A1_DIR) P2L_PICTURE_STAGE=a1 P2L_PICTURE=$@ P2L_PICTURE_RESOLUTION=0.08 \
