@@ -7,9 +7,11 @@ module a1_patch (
   input  logic [11:2] paddr,
   input  logic        prdata0_next_a0,   // D of prdata[0] in A0
   input  logic        prdata1_next_a0,   // D of prdata[1] in A0
+  input  logic        ack_lba27_a0,      // D of u_hazard.ack_lba[27] in A0
   output logic        pslverr,
   output logic        prdata0_next,
-  output logic        prdata1_next
+  output logic        prdata1_next,
+  output logic        ack_lba27
 );
 
   // OLD DATA
@@ -69,5 +71,10 @@ module a1_patch (
   AOI21x1_ASAP7_75t_R identifier_read (.A1(not_read_load), .A2(not_read_load), .B(not_identifier), .Y(identifier_load));
   AO22x1_ASAP7_75t_R  bit0 (.A1(prdata0_old), .A2(not_read_load), .B1(prdata0_old), .B2(not_identifier), .Y(prdata0_next));
   AO22x1_ASAP7_75t_R  bit1 (.A1(identifier_load), .A2(prdata0_old), .B1(prdata1_next_a0), .B2(prdata1_next_a0), .Y(prdata1_next));
+
+  // HOLD
+  // mc_ack_data[27] into the hazard table had the least hold at SS after the patch, 24.3 ps
+  // against A0's 26.1 ps, since its input delay counts from a reference arrival that moved
+  BUFx2_ASAP7_75t_R   hold_ack_lba27 (.A(ack_lba27_a0), .Y(ack_lba27));
 
 endmodule

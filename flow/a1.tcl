@@ -235,6 +235,9 @@ proc driver_of {net} {
 }
 set prdata0_flop {u_apb.u_registers.prdata[0]$_DFFE_PP_}
 set prdata1_flop {u_apb.u_registers.prdata[1]$_DFFE_PP_}
+# Hold repair at SS: the input delays count from the registers' mean clock arrival, which the
+# patch's wires moved 1.8 ps earlier at sign-off, leaving this input path 1.8 ps short of A0's
+set hold_flop {u_hazard.ack_lba[27]$_DFF_P_}
 set pready_buffer [[driver_of [port_net apb_pready]] getInst]
 set inputs [dict create \
   psel [port_net apb_psel] \
@@ -242,14 +245,16 @@ set inputs [dict create \
   pwrite [port_net apb_pwrite] \
   pready [[$pready_buffer findITerm A] getNet] \
   prdata0_next_a0 [pin_net $prdata0_flop D] \
-  prdata1_next_a0 [pin_net $prdata1_flop D]]
+  prdata1_next_a0 [pin_net $prdata1_flop D] \
+  ack_lba27_a0 [pin_net $hold_flop D]]
 for {set bit 2} {$bit <= 11} {incr bit} {
   dict set inputs "paddr\[$bit\]" [port_net "apb_paddr\[$bit\]"]
 }
 set outputs [dict create \
   pslverr [list port apb_pslverr] \
   prdata0_next [list pin $prdata0_flop D] \
-  prdata1_next [list pin $prdata1_flop D]]
+  prdata1_next [list pin $prdata1_flop D] \
+  ack_lba27 [list pin $hold_flop D]]
 
 # Points of the existing terminals that a patch net reaches, for the choice of spares
 proc inst_point {inst} {
@@ -385,7 +390,7 @@ $old_driver disconnect
 # New nets, and the flops' D inputs moved onto the patch outputs
 set patch_nets $outputs
 dict set patch_nets pslverr $pslverr_net
-foreach {name flop} [list prdata0_next $prdata0_flop prdata1_next $prdata1_flop] {
+foreach {name flop} [list prdata0_next $prdata0_flop prdata1_next $prdata1_flop ack_lba27 $hold_flop] {
   set net [odb::dbNet_create $block a1_$name]
   set iterm [[$block findInst $flop] findITerm D]
   $iterm disconnect
