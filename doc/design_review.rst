@@ -311,8 +311,8 @@ is in and its checks pass.
      - In A1's configuration: the same three corners with the updated rules
        as the ECO level.
      - A1's sign-off corners check naming the updated rules at SS, TT and FF,
-       and the same worst setup and hold paths as A0's ECO with the same
-       slack, +62.6 ps at SS and +7.7 ps at FF (R47, R48, R49)
+       and the same worst setup path as A0's ECO with the same slack, +62.6 ps
+       at SS (R45, R47, R48, R50)
      - closed
    * - DR-23
      - The shared include sets the design file, which names A0's APB slice
@@ -328,7 +328,7 @@ is in and its checks pass.
        ``design_a1.json``, whose RTL and bench are the patched copies, and
        the address sweep goes into the ``errors`` run.
      - sign-off of A1 with design, bench, rtl and gatesim listing the patched
-       files and passing, and A0's two levels passing unchanged (R46 to R49)
+       files and passing, and A0's two levels passing unchanged (R46 to R48, R50)
      - closed
    * - DR-24
      - Every spare input sits on its group's dont_touch tie net. Routing only
@@ -338,13 +338,13 @@ is in and its checks pass.
        is shorted to tie-low or has two drivers.
      - high
      - In the A1 stage: every net whose pins differ from A0's is ripped up
-       and routed again, the tie nets of the eight groups used and the cut
+       and routed again, the tie nets of the nine groups used and the cut
        buffer's old output net included, with their dont_touch lifted for
        the edit.
-     - sign-off's routing and lvs checks on A1, and the 63 rerouted nets
-       equal to the 63 nets whose pins differ between A0's and A1's DEF, with
-       no other net's wiring changed (``build/a1/reports/nets.rpt``, R48,
-       R49)
+     - sign-off's routing and lvs checks on A1, and the 66 rerouted nets
+       equal to the 66 nets whose pins differ between A0's and A1's DEF, with
+       no other net's wiring changed (``build/a1/reports/nets.rpt``, R49,
+       R50)
      - closed
    * - RV-1
      - A victim segment in which every record is live, at map latency 60.

@@ -1288,11 +1288,14 @@ against A0's layout netlist from these cones:
   read ``d0`` is 1 outside reset and 0 in it, so ``d1`` then follows the reset
   as A1's RTL does.
 
-The patch (``eco/a1_patch.v``) is mapped onto the spare kinds alone, 39
+The patch (``eco/a1_patch.v``) is mapped onto the spare kinds alone, 40
 gates. Each APB input meets it through a spare buffer beside the port's own
 input buffer, since every port must meet a buffer first, ``apb_pslverr`` is
 driven through a spare BUFx4, and A0's small D driver of ``prdata[0]`` meets
-the two data gates through a spare BUFx2. Its correctness rests on the
+the two data gates through a spare BUFx2. One more spare BUFx2 before
+``u_hazard.ack_lba[27]`` keeps hold at SS within 1 ps of A0's, since the input
+delays count from the registers' mean clock arrival, which the patch's wires
+moved 1.8 ps earlier. Its correctness rests on the
 equivalence of A1's routed netlist with A1's RTL, by sign-off's equiv and rtl
 checks and the project's own check.
 

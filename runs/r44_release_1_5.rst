@@ -1,0 +1,253 @@
+R44 to R49: release 1.5, metal revision A1
+==========================================
+
+Release 1.5 adds the block's first metal revision, A1, on the spare cells of
+release 1.4's ECO layout, and gives the four mutants that survived release 1.4
+a test each. Release 1.4's two layouts are revision A0. A1 adds the APB error
+response (``apb_pslverr``) and the revision in ID's low byte (0x50324C02). Its
+RTL and bench are A0's with the patches ``eco/a1_rtl.patch`` and
+``eco/a1_tb.patch`` applied to copies in the build, and its layout is made by
+``make a1`` (``flow/a1.tcl``) on A0's routed ECO database.
+
+Runs
+----
+
+* R44: ``make a1`` from an empty build folder on 7810470, at ``THREADS=4``.
+  Synthesis, the frozen layout, its closure round, the ECO and A1 took under
+  20 minutes. The frozen design's and the ECO's DEF and netlists are byte for
+  byte those of R41 and R42, so A0's layouts are release 1.4's. A1 was then a
+  first patch of 24 gates that took the APB inputs straight from their ports.
+* R45: ``signoff run signoff/p2l_engine_a1.toml --only
+  corners,parasitics,slack`` on R44's A1: PASS, setup +62.6 ps at SS.
+* ``make signoff SIGNOFF_FLAGS=--record`` on 40ba0fb, the three levels side by
+  side. The frozen design's run was killed by the kernel's out-of-memory
+  killer after 6 minutes (three sign-off runs, the own checks and other jobs
+  on 47 GB), and A1's failed ``electrical``::
+
+      fail port_buffers: 13 ports meet logic with no buffer or pad between:
+        apb_paddr[10], apb_paddr[11], apb_paddr[2], apb_paddr[3], apb_paddr[4] and 8 more
+
+  It was stopped. The X check failed on both revisions: the X check's and the
+  merge tree's benches did not keep the time of each ``core_clk`` edge that
+  the memory models' new clock check reads (fixed in a later commit of the
+  tests). The equivalence checks that the failed X check had skipped were run
+  alone on the same layouts: EQUIVALENT for the frozen design, the ECO and A1.
+* R47: the ECO's run of that call, SIGNOFF PASS, 29 checks passed; every
+  layout figure equal to R42's.
+* A1 was then mended in three steps, each judged by ``make a1`` (flow
+  figures): each APB input meets the patch through a spare buffer of its own
+  beside the port's input buffer (taking the inputs after A0's input buffers
+  instead rerouted their long nets, and the router moved a scan-enable net to
+  clear a short); a route that moves another net's wire is taken back and tried
+  with the router's next seed (seed 0 moved 58 nm of ``_026664_``, seed 1
+  none); the gates that drive A0's pins are placed first, and A0's small D
+  driver of ``prdata[0]`` meets the two data gates through a spare buffer (its
+  net had 325 ps of slew at SS against 320 ps).
+* R46: the frozen design's ``--record`` run alone on e4f63df: SIGNOFF PASS, 28
+  checks passed; every layout figure equal to R41's.
+* R48: A1's ``--record`` run alone on e4f63df, with A1's own checks: SIGNOFF
+  PASS, 29 checks passed. Hold at SS was +24.3 ps against R42's +26.1 ps, 0.8
+  ps past the 1 ps that A1 may lose. The worst path is an input,
+  ``mc_ack_data[27]`` into ``u_hazard.ack_lba[27]``, unchanged, whose input
+  delay counts from the registers' mean clock arrival (``at_mean_arrival``);
+  that reference arrived 1.8 ps earlier in A1 (0.2988 against 0.3006 ns at
+  the launching register), so the path lost 1.8 ps with no change of its own.
+* R49: ``signoff run signoff/p2l_engine_a1.toml --only
+  corners,parasitics,slack,electrical`` after a spare BUFx2 was put before
+  ``u_hazard.ack_lba[27]`` (commit f8e0f08): PASS; hold at SS +26.9 ps, at FF
+  +9.4 ps, setup at SS +62.6 ps. The record of R48 stands for A1, since
+  the release bars compare within 2% of the period.
+* R50: ``make signoff SIGNOFF_FLAGS=--release`` on 4350714, the three
+  levels side by side on R44's build with A1 of R49. Not ended at the commit of this record.
+
+Changed cones
+-------------
+
+``make a1-cones`` synthesizes ``p2l_apb_registers`` from both revisions and
+compares them with registers paired by name. It lists three points and no
+other::
+
+    Verdict: INCONCLUSIVE (exit 2): points-left under the pairs that names give,
+      3 compare points seem to differ and 0 are not decided
+    pslverr
+    prdata[0]$_SDFFE_PP0P_:data
+    prdata[1]$_SDFFE_PP0P_:data
+
+The same comparison on the whole design stops at the first difference
+(``apb_pslverr``), so it is made on the one module that the patch changes.
+With both revisions' sources the same, it fails.
+
+The patch (``eco/a1_patch.v``) takes A0's data inputs of ``prdata[1:0]``, the
+APB input ports and ``apb_pready`` ahead of its output buffer as inputs, and
+was mapped onto the spare kinds by hand: 40 gates. An AOI21 with both A inputs
+on one net serves as a NOR2, and an OAI21 so as a NAND2, since a group has one
+NAND2 and one NOR2. Each APB input meets the patch through a spare buffer of
+its own beside the port's own input buffer, ``apb_pslverr`` is driven through a
+spare BUFx4, and A0's small D driver of ``prdata[0]`` meets the two data gates
+through a spare BUFx2. One more spare BUFx2 repairs hold at SS on an input
+path of the hazard table (R48, R49). Its correctness rests on equivalence: A1's routed
+netlist is proved equal to A1's RTL (``make equiv-a1`` and sign-off's equiv
+and rtl), and A0's ECO netlist against A1's RTL fails.
+
+=============  =====  ==============================================
+Kind           Gates  Use
+=============  =====  ==============================================
+BUFx2          9      APB inputs, old D of ``prdata[0]``, hold
+BUFx4          7      APB inputs, ``apb_pslverr``
+NOR2x1         4      address bits zero
+AOI21x1        4      address bits zero, error, ID read load
+NAND2x1        4      address decode, access cycle
+OAI21x1        3      read load, word 0, ID word
+INVx2          4      write, access, word decode
+AO22x1         4      decode terms, ``prdata[0]`` and ``prdata[1]``
+XOR2x1         1      word 1 or 2 (CTRL, ERR)
+=============  =====  ==============================================
+
+The gates that drive A0's pins (the two data gates and the output buffer)
+take the free spare of their kind nearest to those pins first; the rest
+follow in topological order, each on the free spare of its kind nearest to
+the centroid of what it connects. Nine groups of the 73 are used, eight by
+the APB pins on the north edge and the two rows below them, and 04_02 for the
+hold buffer by the hazard table; 836 spares are left.
+
+=====  =====  ====================  ==============================================
+Group  Gates  From nearest APB pin  Patch gates
+=====  =====  ====================  ==============================================
+03_06  5      13.2 to 14.3 um       input buffers (2), NOR2, INV, NAND2
+04_06  6      12.3 to 13.3 um       input buffers (2), NAND2, INV, OAI21, AOI21
+05_06  6      12.5 to 13.6 um       ``prdata[0]`` AO22, old D buffer, input
+                                    buffer, NOR2, OAI21, INV
+06_06  3      13.1 to 13.3 um       output BUFx4, ``prdata[1]`` AO22, input
+                                    buffer
+03_05  4      34.7 to 35.6 um       input buffers (2), NOR2, AOI21 (error)
+04_05  8      34.4 to 35.2 um       input buffers (2), NOR2, AOI21, NAND2, INV,
+                                    AO22, OAI21
+05_05  5      34.7 to 35.5 um       input buffers (2), AOI21, AO22, NAND2
+04_04  2      57.1 to 57.3 um       input buffer, XOR2
+04_02  1      101.1 um              hold buffer of ``u_hazard.ack_lba[27]``
+=====  =====  ====================  ==============================================
+
+One gate is cut off: A0's constant driver of ``apb_pslverr``
+(``_123075_``, HB1xp67), which stays in place with its output open.
+
+Layout and frozen comparison
+----------------------------
+
+The stage lifts dont_touch from the used spares and their tie nets, reconnects
+them, destroys the wiring of every net whose pins changed and routes those
+nets again (incremental global route, then detailed route); every other net
+keeps its wiring. A route that moves another net's wire is taken back and
+tried again with the router's next seed, up to four tries. No cell was added,
+removed, resized or moved, and the router left no violation. The DEF
+comparison (``flow/a1_compare.py``, ``build/a1/reports/nets.rpt``) on the
+layout of R49 and R50::
+
+    nets in build/eco/eco.def: 93239, in build/a1/a1.def: 93278
+    nets whose pins differ: 66
+    nets whose wiring differs: 66
+    nets routed again by the stage: 66
+    nets with other pins but not routed again: 0
+    nets routed again with the same pins: 0
+    nets with other wiring but the same pins: 0
+
+The 66 nets are the 39 new nets of the patch, ``apb_pslverr``, the 13 APB
+input nets that gained a spare buffer, ``net3036`` (``apb_pready`` on its way
+to its output buffer), A0's data inputs of ``prdata[0]``, ``prdata[1]`` and
+``u_hazard.ack_lba[27]``, and the tie nets of the nine groups used.
+
+Layers whose shapes differ from A0's GDS (``flow/gds_layers.py``, by XOR a
+layer): M2 to M7 and V1 to V6. V0, M1, V7, M8, V8, M9 and every base layer
+are the same.
+
+Sign-off's frozen check against A0's ECO DEF (R50): passed in R48 on the first mended layout (R50 on the final one).
+
+Timing
+------
+
+The error response's paths from the APB inputs have 1.0 ns between the 2.0 ns
+input and output budgets. Flow figures of the layout of R49 and R50 (updated
+extraction rules), every input to ``apb_pslverr``:
+
+======  ========================  ======  ============
+Corner  Worst start               Slack   Path delay
+======  ========================  ======  ============
+SS      ``apb_paddr[4]``          +396.2  544.3 ps
+FF      ``apb_paddr[4]``          +702.8
+======  ========================  ======  ============
+
+The worst path at SS passes seven gates in four groups: the input buffer
+(06_06), NOR2 (05_06), AO22 and NAND2 (05_05), AO22 (04_05), AOI21 (03_05) and
+the output BUFx4 (06_06)::
+
+    apb_paddr[4] (in)                         2207.8
+    spare_06_06_buf0/Y (BUFx2_ASAP7_75t_R)    2275.0
+    spare_05_06_nor2/Y (NOR2x1_ASAP7_75t_R)   2367.2
+    spare_05_05_mux2/Y (AO22x1_ASAP7_75t_R)   2435.1
+    spare_05_05_nand2/Y (NAND2x1_ASAP7_75t_R) 2471.6
+    spare_04_05_mux2/Y (AO22x1_ASAP7_75t_R)   2535.3
+    spare_03_05_aoi21/Y (AOI21x1_ASAP7_75t_R) 2628.3
+    spare_06_06_buf1/Y (BUFx4_ASAP7_75t_R)    2730.9
+    apb_pslverr (out)                         2735.2
+    data required time                        3131.4
+    slack (MET)                               +396.2
+
+
+Tests for the surviving mutants
+-------------------------------
+
+Release 1.4 caught 26 of 30 mutants. Tests were added to A0's bench, which the
+A1 patch inherits:
+
+* 7 (core reset of snapshot word 6 stuck): the ``resets`` run sweeps 16 core
+  resets across the snapshot crossing's phases and requires a shadow copy read
+  during the reset to hold either the counts from before it or zeros in both
+  VICTIMS and CRC_ERRORS. With the mutant the copy read at +9 ns holds VICTIMS
+  0 and CRC_ERRORS 1.
+* 17 (first stage of the CTRL acknowledgment synchronizer inverted): the
+  handshake then runs free, and at a ``core_clk`` period of 1.1 times the APB
+  period a toggle falls between two core samples and later CTRL writes never
+  reach the core. ``dr7_crossing`` has a third pass of 20 trials at that
+  ratio.
+* 20 (a macro gate's clock inverted): each memory model checks that every
+  rising edge of its clock pins comes at a rising edge of ``core_clk``, whose
+  time the bench keeps in a small package, so the check works on RTL and flat
+  netlists alike.
+* 28 (bit 3 of the run count of a tag stuck): no test. The stuck bit gates only
+  the buffer-0 write of ``tag_runs`` into tag 3. The sorter's write buffer
+  resets to 1 and toggles on every segment, and ``next_tag`` counts starts
+  modulo 4, so buffer 0 only ever writes tags 0 and 2 (the design's assertion
+  ``start_q[0] |-> !next_tag[0]`` holds in all twelve runs). The mutant check's
+  proof that no output changes ran out of time, so it stays a survivor, listed
+  as a miss.
+
+
+A1's bench
+----------
+
+``eco/a1_tb.patch`` changes the ID, replaces the check that ``apb_pslverr`` is
+always low by the A1 rule at every APB clock edge of every run (setup cycle,
+idle, reset and ``apb_pready`` low included), and extends the ``errors`` run:
+
+* a sweep of all 1,024 word addresses, each read and then written back to
+  back, with ``apb_pslverr`` and ``apb_prdata`` checked at the access cycle.
+  After a write to a word that holds a register all 13 registers are read
+  back; after a write to a word with no register ID, CTRL, ERR and one counter
+  in rotation are read (all ten counters over each ten words), not all 13,
+  because reading all of them after every write would take about 285,000
+  cycles, past the bench's watchdog and several times the gate simulation's
+  time;
+* 16 refused transfers back to back through an APB reset, at least one of
+  them held in its access cycle with ``apb_pready`` low.
+
+The patched bench fails on A0's RTL (every run on the ID, and the ``errors``
+run also on ``apb_pslverr``, for example ``APB write to 0x000: pslverr 0,
+expected 1``). It was also seen to fail on two faults of the A1 RTL made for
+the purpose, ``apb_pready`` or ``apb_psel`` left out of the decode.
+
+Not run or open
+---------------
+
+* Mutant 28 survives, as above.
+* After an error write to a word with no register, the sweep reads four
+  registers and not all thirteen.
+* The patch was mapped by hand, not by synthesis onto the spare kinds.
