@@ -69,6 +69,15 @@ R41    449854b     sign-off PASS   +83.5 so   0          +7.3 so    0         0 
 R42    449854b     ECO PASS        +62.6 so   0          +7.7 so    0         0      21,555     `r32_release_1_4.rst`
 R43    73139d4     release PASS,   see rec.   n/a        n/a        n/a       n/a    n/a        `r32_release_1_4.rst`
                    both
+R44    7810470     A1 (first), A0  +46.4      0          +8.6       0         0      n/a        `r44_release_1_5.rst`
+                   byte-equal
+R45    7810470     A1 slack PASS   +62.6 so   0          n/a        0         0      n/a        `r44_release_1_5.rst`
+R46    e4f63df     sign-off PASS   +83.5 so   0          +7.3 so    0         0      21,533     `r44_release_1_5.rst`
+R47    40ba0fb     ECO PASS        +62.6 so   0          +7.7 so    0         0      21,555     `r44_release_1_5.rst`
+R48    e4f63df     A1 PASS         +62.6 so   0          +7.7 so    0         0      21,555     `r44_release_1_5.rst`
+R49    f8e0f08     A1 slack PASS   +62.6 so   0          +9.4 so    0         0      n/a        `r44_release_1_5.rst`
+R50    4350714     release, three  see rec.   n/a        n/a        n/a       n/a    n/a        `r44_release_1_5.rst`
+                   levels
 =====  ==========  ==============  =========  =========  =========  ========  =====  =========  =========================
 
 Area is the standard-cell and macro area (synthesis), or the placed area with
@@ -105,3 +114,13 @@ drivers of the tree, hold of the input ports at SS, the ECO's setup), R39 and
 R40 record runs stopped on an old GDS and on the ECO's setup at SS, R41 and
 R42 the record of the frozen design and its ECO on 449854b, and R43 the
 release bars on that build.
+
+R44 to R50 are release 1.5 (metal revision A1 on the spare cells, and tests
+for the surviving mutants): R44 the build from an empty folder, whose A0
+layouts equal R41's and R42's byte for byte, with A1's first patch, R45 a
+slack check of that A1, R46 and R47 the record of the frozen design and the
+ECO (R47 from a make signoff call whose frozen run the kernel's out-of-memory
+killer stopped and whose A1 run failed electrical on its first patch; R46 the
+frozen design's record run again alone), R48 A1's record run alone on the
+mended patch, R49 a slack check after A1's hold buffer, and R50 the release
+bars of the three levels on that build.
