@@ -99,21 +99,25 @@ ci: a1-sources kit
 	$(MAKE) kit-test place check-floorplan equiv THREADS=$(THREADS)
 	signoff run $(SIGNOFF_CONFIG) --early build/layout/3_place.def --out build/signoff/early -j $(THREADS)
 
-# Whole sign-off of the frozen design, its ECO and revision A1, side by side, each followed
-# by the project's own checks. SIGNOFF_FLAGS passes --record or --release. Outside CI.
+# Whole sign-off of the frozen design, its ECO and revision A1, each followed by the
+# project's own checks. SIGNOFF_FLAGS passes --record or --release. Outside CI.
+# A sign-off run holds about 10 GB and its tools more; three side by side ran out of the
+# machine's 47 GB twice (R46, R50), so A1's run starts when the frozen design's ends.
 SIGNOFF_FLAGS ?=
 OWN_CHECKS := check-floorplan check-floorplan-final check-cells x-check equiv-final
 ECO_CHECKS := check-floorplan-eco check-cells-eco x-check equiv-eco
 A1_CHECKS := check-floorplan-a1 check-cells-a1 x-check-a1 equiv-a1
 SIGNOFF_LEVELS := p2l_engine p2l_engine_eco p2l_engine_a1
 
+# $(call signoff_level,NAME) starts the sign-off run of one level in the background
+signoff_level = signoff run signoff/$(1).toml -j 4 --out build/signoff/$(1) $(SIGNOFF_FLAGS) \
+  > build/signoff/$(1).log 2>&1 &
+
 signoff: build/layout/final.gds build/eco/eco.gds build/eco/reports/summary.rpt a1-sources \
   $(A1_DIR)/synth/p2l_engine.v $(A1_DIR)/a1.gds $(A1_DIR)/reports/summary.rpt
 	@mkdir -p build/signoff
-	@pids=""; for level in $(SIGNOFF_LEVELS); do \
-	  signoff run signoff/$$level.toml -j 4 --out build/signoff/$$level $(SIGNOFF_FLAGS) \
-	    > build/signoff/$$level.log 2>&1 & pids="$$pids $$!"; sleep 60; \
-	done; \
+	@$(call signoff_level,p2l_engine) frozen=$$!; sleep 60; \
+	$(call signoff_level,p2l_engine_eco) eco=$$!; \
 	status=0; \
 	$(MAKE) -k $(OWN_CHECKS) THREADS=3 || status=1; \
 	$(MAKE) scan-shift SCAN_NETLIST=build/layout/final.v || status=1; \
@@ -121,7 +125,10 @@ signoff: build/layout/final.gds build/eco/eco.gds build/eco/reports/summary.rpt 
 	$(MAKE) scan-shift SCAN_NETLIST=build/eco/eco.v || status=1; \
 	$(MAKE) -k $(A1_CHECKS) THREADS=3 || status=1; \
 	$(MAKE) scan-shift SCAN_NETLIST=$(A1_DIR)/a1.v || status=1; \
-	for pid in $$pids; do wait $$pid || status=1; done; \
+	wait $$frozen || status=1; \
+	$(call signoff_level,p2l_engine_a1) a1=$$!; \
+	wait $$eco || status=1; \
+	wait $$a1 || status=1; \
 	for level in $(SIGNOFF_LEVELS); do \
 	  grep -E "^(PASS|FAIL|ERROR|OPEN|N/A|SIGNOFF)" build/signoff/$$level.log; \
 	done; \
