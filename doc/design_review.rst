@@ -312,7 +312,7 @@ is in and its checks pass.
        as the ECO level.
      - A1's sign-off corners check naming the updated rules at SS, TT and FF,
        and the same worst setup path as A0's ECO with the same slack, +62.6 ps
-       at SS (R45, R47, R48, R50)
+       at SS (R45, R47, R48, R49)
      - closed
    * - DR-23
      - The shared include sets the design file, which names A0's APB slice
@@ -328,7 +328,7 @@ is in and its checks pass.
        ``design_a1.json``, whose RTL and bench are the patched copies, and
        the address sweep goes into the ``errors`` run.
      - sign-off of A1 with design, bench, rtl and gatesim listing the patched
-       files and passing, and A0's two levels passing unchanged (R46 to R48, R50)
+       files and passing, and A0's two levels passing unchanged (R46 to R48)
      - closed
    * - DR-24
      - Every spare input sits on its group's dont_touch tie net. Routing only
@@ -343,8 +343,8 @@ is in and its checks pass.
        the edit.
      - sign-off's routing and lvs checks on A1, and the 66 rerouted nets
        equal to the 66 nets whose pins differ between A0's and A1's DEF, with
-       no other net's wiring changed (``build/a1/reports/nets.rpt``, R49,
-       R50)
+       no other net's wiring changed (``build/a1/reports/nets.rpt``, R48,
+       R49)
      - closed
    * - RV-1
      - A victim segment in which every record is live, at map latency 60.

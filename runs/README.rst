@@ -76,8 +76,9 @@ R46    e4f63df     sign-off PASS   +83.5 so   0          +7.3 so    0         0 
 R47    40ba0fb     ECO PASS        +62.6 so   0          +7.7 so    0         0      21,555     `r44_release_1_5.rst`
 R48    e4f63df     A1 PASS         +62.6 so   0          +7.7 so    0         0      21,555     `r44_release_1_5.rst`
 R49    f8e0f08     A1 slack PASS   +62.6 so   0          +9.4 so    0         0      n/a        `r44_release_1_5.rst`
-R50    4350714     release, three  see rec.   n/a        n/a        n/a       n/a    n/a        `r44_release_1_5.rst`
-                   levels
+R50    4350714     release, out    n/a        n/a        n/a        n/a       n/a    n/a        `r44_release_1_5.rst`
+                   of memory
+R51    4350714     A1 release      see rec.   n/a        n/a        n/a       n/a    n/a        `r44_release_1_5.rst`
 =====  ==========  ==============  =========  =========  =========  ========  =====  =========  =========================
 
 Area is the standard-cell and macro area (synthesis), or the placed area with
@@ -122,5 +123,6 @@ slack check of that A1, R46 and R47 the record of the frozen design and the
 ECO (R47 from a make signoff call whose frozen run the kernel's out-of-memory
 killer stopped and whose A1 run failed electrical on its first patch; R46 the
 frozen design's record run again alone), R48 A1's record run alone on the
-mended patch, R49 a slack check after A1's hold buffer, and R50 the release
-bars of the three levels on that build.
+mended patch, R49 a slack check after A1's hold buffer, R50 the release bars
+of the three levels side by side, stopped by the out-of-memory killer, and R51
+A1's release bars alone.

@@ -57,8 +57,17 @@ Runs
   ``u_hazard.ack_lba[27]`` (commit f8e0f08): PASS; hold at SS +26.9 ps, at FF
   +9.4 ps, setup at SS +62.6 ps. The record of R48 stands for A1, since
   the release bars compare within 2% of the period.
-* R50: ``make signoff SIGNOFF_FLAGS=--release`` on 4350714, the three
-  levels side by side on R44's build with A1 of R49. Not ended at the commit of this record.
+* R50: ``make signoff SIGNOFF_FLAGS=--release`` on 4350714, the three levels
+  side by side on R44's build with A1 of R49. The project's own checks passed
+  on all three layouts (floorplan, cells, the X check of both revisions,
+  equivalence of each routed netlist with its revision's RTL: EQUIVALENT three
+  times, scan shift 24 of 24 on each netlist). The kernel's out-of-memory
+  killer then stopped the ECO's run after 18 minutes, and, when the ECO's
+  release run was started again beside the other two, all three runs. No
+  release verdict came from R50. The whole sign-off now starts A1's run only
+  when the frozen design's has ended (commit of the Makefile after R50).
+* R51: ``signoff run signoff/p2l_engine_a1.toml --release`` alone on the
+  same build. Running at the commit of this record.
 
 Changed cones
 -------------
@@ -140,7 +149,7 @@ keeps its wiring. A route that moves another net's wire is taken back and
 tried again with the router's next seed, up to four tries. No cell was added,
 removed, resized or moved, and the router left no violation. The DEF
 comparison (``flow/a1_compare.py``, ``build/a1/reports/nets.rpt``) on the
-layout of R49 and R50::
+layout of R49 and R51::
 
     nets in build/eco/eco.def: 93239, in build/a1/a1.def: 93278
     nets whose pins differ: 66
@@ -159,13 +168,15 @@ Layers whose shapes differ from A0's GDS (``flow/gds_layers.py``, by XOR a
 layer): M2 to M7 and V1 to V6. V0, M1, V7, M8, V8, M9 and every base layer
 are the same.
 
-Sign-off's frozen check against A0's ECO DEF (R50): passed in R48 on the first mended layout (R50 on the final one).
+Sign-off's frozen check against A0's ECO DEF passed in R48, on the layout before
+the hold buffer (keeps ports, pins, pin order, outline, clock tree, base
+layers and V7 to M9): no cell added, removed, resized or moved.
 
 Timing
 ------
 
 The error response's paths from the APB inputs have 1.0 ns between the 2.0 ns
-input and output budgets. Flow figures of the layout of R49 and R50 (updated
+input and output budgets. Flow figures of the layout of R49 and R51 (updated
 extraction rules), every input to ``apb_pslverr``:
 
 ======  ========================  ======  ============
@@ -246,6 +257,11 @@ the purpose, ``apb_pready`` or ``apb_psel`` left out of the decode.
 
 Not run or open
 ---------------
+
+* The release bars have not been run on the frozen design and the ECO in
+  release 1.5 (R50 stopped by the out-of-memory killer). Their layouts are
+  byte for byte release 1.4's, which passed them (R43), and their record runs
+  R46 and R47 passed with this release's bench.
 
 * Mutant 28 survives, as above.
 * After an error write to a word with no register, the sweep reads four
