@@ -78,7 +78,8 @@ R48    e4f63df     A1 PASS         +62.6 so   0          +7.7 so    0         0 
 R49    f8e0f08     A1 slack PASS   +62.6 so   0          +9.4 so    0         0      n/a        `r44_release_1_5.rst`
 R50    4350714     release, out    n/a        n/a        n/a        n/a       n/a    n/a        `r44_release_1_5.rst`
                    of memory
-R51    4350714     A1 release      see rec.   n/a        n/a        n/a       n/a    n/a        `r44_release_1_5.rst`
+R51    4350714     A1 release      +62.6 so   0          +9.4 so    0         0      21,555     `r44_release_1_5.rst`
+                   PASS
 =====  ==========  ==============  =========  =========  =========  ========  =====  =========  =========================
 
 Area is the standard-cell and macro area (synthesis), or the placed area with

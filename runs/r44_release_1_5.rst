@@ -67,7 +67,15 @@ Runs
   release verdict came from R50. The whole sign-off now starts A1's run only
   when the frozen design's has ended (commit of the Makefile after R50).
 * R51: ``signoff run signoff/p2l_engine_a1.toml --release`` alone on the
-  same build. Running at the commit of this record.
+  same build, 41 minutes at ``-j 6``::
+
+      SIGNOFF PASS p2l_engine_a1: 30 passed; not applicable: antenna, rebuilt,
+        levels, faults
+      PASS  record       19 of 19 items passed
+      frozen: cells_added 0, cells_removed 0, cells_resized 0, cells_moved 0,
+        nets_rerouted 66
+      power 73.33 mW, setup at SS +62.6 ps, hold at SS +26.9 ps, at FF +9.4 ps
+      mutants 29 of 30 caught (survivor 28), control 19 of 20 (survivor 110)
 
 Changed cones
 -------------
@@ -170,7 +178,8 @@ are the same.
 
 Sign-off's frozen check against A0's ECO DEF passed in R48, on the layout before
 the hold buffer (keeps ports, pins, pin order, outline, clock tree, base
-layers and V7 to M9): no cell added, removed, resized or moved.
+layers and V7 to M9): no cell added, removed, resized or moved. R51 on the
+final layout: cells added, removed, resized and moved 0, nets rerouted 66.
 
 Timing
 ------
@@ -259,7 +268,7 @@ Not run or open
 ---------------
 
 * The release bars have not been run on the frozen design and the ECO in
-  release 1.5 (R50 stopped by the out-of-memory killer). Their layouts are
+  release 1.5 (R50 stopped by the out-of-memory killer); A1 passed them (R51). Their layouts are
   byte for byte release 1.4's, which passed them (R43), and their record runs
   R46 and R47 passed with this release's bench.
 
@@ -267,3 +276,28 @@ Not run or open
 * After an error write to a word with no register, the sweep reads four
   registers and not all thirteen.
 * The patch was mapped by hand, not by synthesis onto the spare kinds.
+
+Before and after
+----------------
+
+A1 against A0's ECO, sign-off figures (R42 and R47 are equal):
+
+===============================  ==============  ==============
+Figure                           ECO (R47)       A1 (R51)
+===============================  ==============  ==============
+Setup at SS, func                +62.6 ps        +62.6 ps
+Hold at SS                       +26.1 ps        +26.9 ps
+Hold at FF                       +7.7 ps         +9.4 ps
+Power, workload at TT            73.33 mW        73.33 mW
+Clock skew                       28.4 ps         28.2 ps
+Port register skew, max          10.3 ps         10.3 ps
+Static IR drop                   1.17% / 2.09%   1.17% / 2.09%
+GC and append throughput         128 / 128       128 / 128
+Placed cells                     92,705          92,705
+Die area                         39,865.9 um2    39,865.9 um2
+Mutants caught, all / control    29/30, 19/20    29/30, 19/20
+===============================  ==============  ==============
+
+Mutants by number: 7 caught by ``resets``, 17 by ``dr7_crossing``, 20 by the
+memory models' clock check, on both revisions; 28 and control mutant 110
+survive on all three levels (R46 to R48, R51). Release 1.4 caught 26 of 30.
