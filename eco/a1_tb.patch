@@ -20,7 +20,7 @@
      end
      // shadow counters restart from 0, so the first snapshot sets the bit of every nonzero counter
      if (!apb_samples[RESET_DELAY] && apb_samples[RESET_DELAY + 1]) begin
-@@ -2605,6 +2607,124 @@
+@@ -2605,6 +2607,127 @@
      inject_response(tag);
    endtask
  
@@ -80,8 +80,18 @@
 +    apb_pwdata = random_word();
 +  endtask
 +
-+  // CTRL is held at 0 and every ERR bit is set, so a stray write of ones to either shows. A
-+  // counter is read straight after a write, before the next snapshot would restore it.
++  // Reads all 13 registers, the likeliest victim first: the swept word's own register, or the
++  // counter in rotation for a word with none. The next snapshot reloads a counter's shadow within
++  // three APB cycles, so only the first read is sure to see a stray write to a counter.
++  task automatic apb_readback(input int word);
++    int first;
++    first = (word < 4 + COUNTERS && word != 3) ? word : 4 + word % COUNTERS;
++    apb_chained(1'b0, 12'(4 * first), random_word());
++    for (int register_word = 0; register_word < 4 + COUNTERS; register_word++)
++      if (register_word != 3 && register_word != first) apb_chained(1'b0, 12'(4 * register_word), random_word());
++  endtask
++
++  // CTRL is held at 0 and every ERR bit is set, so a stray write of ones to either shows
 +  task automatic apb_sweep();
 +    logic [11:0] address;
 +    logic [31:0] value;
@@ -92,16 +102,9 @@
 +      address = {10'(word), 2'(random_word())};
 +      value = (word == 1 || word == 2) ? random_word() & ~32'hf : random_word() | 32'hf;
 +      apb_chained(1'b0, address, random_word());
++      if (apb_refused(1'b0, address)) apb_readback(word);
 +      apb_chained(1'b1, address, value);
-+      if (!apb_refused(1'b0, address)) begin
-+        for (int register_word = 0; register_word < 4 + COUNTERS; register_word++)
-+          if (register_word != 3) apb_chained(1'b0, 12'(4 * register_word), random_word());
-+      end else begin
-+        apb_chained(1'b0, 12'h000, random_word());
-+        apb_chained(1'b0, 12'h004, random_word());
-+        apb_chained(1'b0, 12'h008, random_word());
-+        apb_chained(1'b0, 12'h010 + 12'(4 * (word % COUNTERS)), random_word());
-+      end
++      apb_readback(word);
 +
 +      // idle with PENABLE high
 +      apb_psel = 1'b0;
@@ -145,7 +148,7 @@
    task automatic run_errors();
      logic [31:0] value;
      logic [127:0] data;
-@@ -2680,6 +2800,10 @@
+@@ -2680,6 +2803,10 @@
      ack_latency = 16;
      wait_idle(20000);
      check_registers();
@@ -156,3 +159,14 @@
      clear_errors(4'h5);
      check_registers();
      clear_errors(4'h0);
+@@ -2922,7 +3049,9 @@
+ 
+     if (crc8_self_test() != 0) fail("reference CRC-8 disagrees with its known answers");
+ 
+-    limit = 200000;
++    // The errors run reads back every register after each refused transfer of its address sweep,
++    // which takes it to about 280,000 cycles
++    limit = test_name == "errors" ? 400000 : 200000;
+     fork
+       begin
+         #(real'(limit) * core_period);

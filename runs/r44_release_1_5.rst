@@ -250,19 +250,56 @@ idle, reset and ``apb_pready`` low included), and extends the ``errors`` run:
 
 * a sweep of all 1,024 word addresses, each read and then written back to
   back, with ``apb_pslverr`` and ``apb_prdata`` checked at the access cycle.
-  After a write to a word that holds a register all 13 registers are read
-  back; after a write to a word with no register ID, CTRL, ERR and one counter
-  in rotation are read (all ten counters over each ten words), not all 13,
-  because reading all of them after every write would take about 285,000
-  cycles, past the bench's watchdog and several times the gate simulation's
-  time;
+  All 13 registers are read back after every refused transfer (the read and
+  the write of a word with no register, and the write to ID or a counter) and
+  after every write to CTRL or ERR. The first read of each readback is the
+  swept word's own register, or for a word with no register the counter
+  ``word % 10``, because the next snapshot reloads a counter's shadow within
+  three APB cycles and only that first read is sure to see a stray write to a
+  counter;
 * 16 refused transfers back to back through an APB reset, at least one of
   them held in its access cycle with ``apb_pready`` low.
 
-The patched bench fails on A0's RTL (every run on the ID, and the ``errors``
-run also on ``apb_pslverr``, for example ``APB write to 0x000: pslverr 0,
-expected 1``). It was also seen to fail on two faults of the A1 RTL made for
-the purpose, ``apb_pready`` or ``apb_psel`` left out of the decode.
+The full readback takes the ``errors`` run from 73,616 to 296,026 core cycles,
+so the bench's watchdog is 400,000 cycles for that run and stays at 200,000
+for the others. From ``make bench-a1 THREADS=3`` (figures from
+``build/a1/tb/errors.log``):
+
+=====================================  ==================  ===================
+``errors`` run                         Before              After
+=====================================  ==================  ===================
+Reads after a word with no register    4, after the write  13 after the read,
+                                                           13 after the write
+Simulated time                         74 us               296 us
+Core cycles                            73,616              296,026
+Wall time                              3.6 s               8.2 s and 11.5 s
+=====================================  ==================  ===================
+
+The two wall times after the change are two runs on a loaded machine. All 12
+runs pass, and ``make bench`` (A0) passes all 12 with ``tb/`` unchanged.
+
+The patched bench fails on A0's RTL in all 12 runs, every run on the ID, and
+the ``errors`` run also on ``apb_pslverr`` (for example ``apb_pslverr 0 with
+psel 1, penable 1, pready 1, pwrite 0, paddr 0x00c``). The bench before this
+change was also seen to fail on two faults of the A1 RTL made for the purpose,
+``apb_pready`` or ``apb_psel`` left out of the decode, which were not run
+again. Three more faults were made in copies of the A1 RTL, each a refused
+write that loads ``apb_pwdata`` into one counter's shadow, and the ``errors``
+run was run on them with the bench before and after this change:
+
+===========================================  ================  ===============
+Fault                                        Before            After
+===========================================  ================  ===============
+Word 0x3FF, counter 3 (read first after it)  pass (missed)     fail
+Every word with no register, counter 0       pass (missed)     fail
+Word 0x3FF, counter 0 (read fifth after it)  pass (missed)     pass (missed)
+===========================================  ================  ===============
+
+The first fault fails with ``APB read 0x01c returned 86593b7f, expected
+000000c6`` at cycle 292,269, the second first at cycle 6,414 on ``0x010``.
+The third is restored by a snapshot before its counter is read, so a stray
+write to a counter other than the first one read after a given word is not
+caught there.
 
 Not run or open
 ---------------
@@ -273,8 +310,9 @@ Not run or open
   R46 and R47 passed with this release's bench.
 
 * Mutant 28 survives, as above.
-* After an error write to a word with no register, the sweep reads four
-  registers and not all thirteen.
+* A stray write that corrupts a counter's shadow is caught only when that
+  counter is the first one read back, because the next snapshot restores it.
+* The gate simulation has not been run with the longer ``errors`` run.
 * The patch was mapped by hand, not by synthesis onto the spare kinds.
 
 Before and after
