@@ -82,7 +82,7 @@
 +
 +  // Reads all 13 registers, the likeliest victim first: the swept word's own register, or the
 +  // counter in rotation for a word with none. The next snapshot reloads a counter's shadow within
-+  // three APB cycles, so only the first read is sure to see a stray write to a counter.
++  // a few APB cycles, so only the first read is sure to see a stray write to a counter.
 +  task automatic apb_readback(input int word);
 +    int first;
 +    first = (word < 4 + COUNTERS && word != 3) ? word : 4 + word % COUNTERS;

@@ -254,9 +254,9 @@ idle, reset and ``apb_pready`` low included), and extends the ``errors`` run:
   the write of a word with no register, and the write to ID or a counter) and
   after every write to CTRL or ERR. The first read of each readback is the
   swept word's own register, or for a word with no register the counter
-  ``word % 10``, because the next snapshot reloads a counter's shadow within
-  three APB cycles and only that first read is sure to see a stray write to a
-  counter;
+  ``word % 10``, because the snapshot crossing refreshes the shadow counters
+  continuously, so a stray write to a counter is restored within a few APB
+  cycles and only that first read is sure to see it;
 * 16 refused transfers back to back through an APB reset, at least one of
   them held in its access cycle with ``apb_pready`` low.
 
