@@ -25,14 +25,14 @@ p2l_engine_a1,core_area_um2,38111.2
 p2l_engine_a1,die_area_um2,39865.9
 p2l_engine_a1,excepted_endpoints,1348
 p2l_engine_a1,exceptions,14
-p2l_engine_a1,hold_slack_ns,0.007679
+p2l_engine_a1,hold_slack_ns,0.009384
 p2l_engine_a1,max_delays_ns,1
 p2l_engine_a1,period_ns,1
-p2l_engine_a1,power_mw,73.3304
-p2l_engine_a1,setup_slack_ns,0.062617
+p2l_engine_a1,power_mw,73.331
+p2l_engine_a1,setup_slack_ns,0.0626
 p2l_engine_a1,synth_cells,74353
 p2l_engine_a1,timed_endpoints,108118
-p2l_engine_a1,wire_length_um,678170
+p2l_engine_a1,wire_length_um,678186
 p2l_engine_eco,bench_append_cycles_per_segment,128
 p2l_engine_eco,bench_gc_all_live_cycles_per_segment,128
 p2l_engine_eco,bench_gc_cycles_per_segment,128
