@@ -1,4 +1,4 @@
-R44 to R49: release 1.5, metal revision A1
+R44 to R54: release 1.5, metal revision A1
 ==========================================
 
 Release 1.5 adds the block's first metal revision, A1, on the spare cells of
@@ -76,6 +76,30 @@ Runs
         nets_rerouted 66
       power 73.33 mW, setup at SS +62.6 ps, hold at SS +26.9 ps, at FF +9.4 ps
       mutants 29 of 30 caught (survivor 28), control 19 of 20 (survivor 110)
+
+* R52: ``make signoff SIGNOFF_FLAGS=--release`` on 11b8759, with the new
+  order (frozen design and ECO side by side, A1 after the frozen design). It
+  was stopped after 40 minutes, before A1's run began and with no verdict, so
+  that the whole sign-off could be taken in the order record, then release,
+  each in one call, with A1's bench of be5c94f (all 13 registers read back
+  after every refused transfer, below).
+* R53: ``make signoff SIGNOFF_FLAGS=--record THREADS=4`` on be5c94f, on R44's
+  build with A1 of R49. SIGNOFF PASS at all three levels, and the project's
+  own checks passed on all three layouts. The frozen design's and the ECO's
+  runs took 63 minutes side by side, A1's 59 minutes after them, two hours in
+  all. Memory use, read every ten minutes, stayed at or under 29 GB::
+
+      SIGNOFF PASS p2l_engine: 28 passed; not applicable: frozen, antenna,
+        rebuilt, levels, faults, record
+      SIGNOFF PASS p2l_engine_eco: 29 passed; not applicable: antenna,
+        rebuilt, levels, faults, record
+      SIGNOFF PASS p2l_engine_a1: 29 passed; not applicable: antenna,
+        rebuilt, levels, faults, record
+
+  A0's recorded figures came out unchanged in ``runs/signoff.csv``. A1's
+  now hold the layout with its hold buffer: hold 9.384 ps (R48: 7.679 ps),
+  power 73.331 mW (73.3304), setup 62.600 ps (62.617) and wire length
+  678,186 um (678,170); the other 13 are unchanged (commit e38c183).
 
 Changed cones
 -------------
@@ -301,18 +325,22 @@ The third is restored by a snapshot before its counter is read, so a stray
 write to a counter other than the first one read after a given word is not
 caught there.
 
+Sign-off's gate simulation ran the longer ``errors`` run in R53 on A1's
+synthesized and routed netlists, from each of its four starting states: every
+run passed, in 15 to 19 s on the synthesized netlist and 477 to 494 s on the
+routed one (296 us simulated). The whole gatesim check took 3,388 s at
+``-j 4`` (R51, with the shorter run at ``-j 6``: 2,235 s).
+
 Not run or open
 ---------------
 
-* The release bars have not been run on the frozen design and the ECO in
-  release 1.5 (R50 stopped by the out-of-memory killer); A1 passed them (R51). Their layouts are
-  byte for byte release 1.4's, which passed them (R43), and their record runs
-  R46 and R47 passed with this release's bench.
-
+* The release bars of the three levels in one call have not been run on the
+  record of R53 (commit e38c183); A1 passed them alone (R51) with the earlier
+  bench. The frozen design's and the ECO's layouts are byte for byte release
+  1.4's, which passed them (R43).
 * Mutant 28 survives, as above.
 * A stray write that corrupts a counter's shadow is caught only when that
   counter is the first one read back, because the next snapshot restores it.
-* The gate simulation has not been run with the longer ``errors`` run.
 * The patch was mapped by hand, not by synthesis onto the spare kinds.
 
 Before and after
