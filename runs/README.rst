@@ -84,6 +84,8 @@ R52    11b8759     release,        n/a        n/a        n/a        n/a       n/
                    stopped
 R53    be5c94f     record PASS,    see rec.   0          see rec.   0         0      see rec.   `r44_release_1_5.rst`
                    all three
+R54    e38c183     release PASS,   see rec.   0          see rec.   0         0      see rec.   `r44_release_1_5.rst`
+                   all three
 =====  ==========  ==============  =========  =========  =========  ========  =====  =========  =========================
 
 Area is the standard-cell and macro area (synthesis), or the placed area with
@@ -121,7 +123,7 @@ R40 record runs stopped on an old GDS and on the ECO's setup at SS, R41 and
 R42 the record of the frozen design and its ECO on 449854b, and R43 the
 release bars on that build.
 
-R44 to R53 are release 1.5 (metal revision A1 on the spare cells, and tests
+R44 to R54 are release 1.5 (metal revision A1 on the spare cells, and tests
 for the surviving mutants): R44 the build from an empty folder, whose A0
 layouts equal R41's and R42's byte for byte, with A1's first patch, R45 a
 slack check of that A1, R46 and R47 the record of the frozen design and the
@@ -131,5 +133,5 @@ frozen design's record run again alone), R48 A1's record run alone on the
 mended patch, R49 a slack check after A1's hold buffer, R50 the release bars
 of the three levels side by side, stopped by the out-of-memory killer, R51
 A1's release bars alone, R52 a release call stopped to keep the order record
-then release, and R53 the record of all three levels from one make signoff
-call.
+then release, R53 the record of all three levels from one make signoff
+call, and R54 the release bars of all three levels from the next.

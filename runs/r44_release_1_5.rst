@@ -100,6 +100,25 @@ Runs
   now hold the layout with its hold buffer: hold 9.384 ps (R48: 7.679 ps),
   power 73.331 mW (73.3304), setup 62.600 ps (62.617) and wire length
   678,186 um (678,170); the other 13 are unchanged (commit e38c183).
+* R54: ``make signoff SIGNOFF_FLAGS=--release THREADS=4`` on e38c183, the
+  same build. SIGNOFF PASS at all three levels, the record check included,
+  and the project's own checks passed on all three layouts again. The frozen
+  design's and the ECO's runs took 52 and 50 minutes side by side, A1's 53
+  minutes after them, an hour and 45 minutes in all::
+
+      SIGNOFF PASS p2l_engine: 29 passed; not applicable: frozen, antenna,
+        rebuilt, levels, faults
+      SIGNOFF PASS p2l_engine_eco: 30 passed; not applicable: antenna,
+        rebuilt, levels, faults
+      SIGNOFF PASS p2l_engine_a1: 30 passed; not applicable: antenna,
+        rebuilt, levels, faults
+      PASS  record       19 of 19 items passed          (each level)
+      A1 frozen: cells_added 0, cells_removed 0, cells_resized 0,
+        cells_moved 0, nets_rerouted 66
+
+  Every figure equals R53's: setup at SS +83.5 / +62.6 / +62.6 ps, hold at
+  FF +7.3 / +7.7 / +9.4 ps, power 72.91 / 73.33 / 73.33 mW, mutants 29 of
+  30 and control 19 of 20 on each level.
 
 Changed cones
 -------------
@@ -334,10 +353,6 @@ routed one (296 us simulated). The whole gatesim check took 3,388 s at
 Not run or open
 ---------------
 
-* The release bars of the three levels in one call have not been run on the
-  record of R53 (commit e38c183); A1 passed them alone (R51) with the earlier
-  bench. The frozen design's and the ECO's layouts are byte for byte release
-  1.4's, which passed them (R43).
 * Mutant 28 survives, as above.
 * A stray write that corrupts a counter's shadow is caught only when that
   counter is the first one read back, because the next snapshot restores it.
