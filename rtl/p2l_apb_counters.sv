@@ -76,8 +76,12 @@ module p2l_apb_counters (
   end
 
   // SNAPSHOT
+  // The snapshot changes only with the acknowledge toggle, never by a reset,
+  // so it is stable while the APB side may copy it. The APB side requests a
+  // new one after every clear of the handshake, so the first copy after a
+  // core reset carries the cleared counters.
   assign snapshot_load = !clear && (snapshot_request != snapshot_acknowledge);
-  assign snapshot_enable = snapshot_load || rst;
+  assign snapshot_enable = snapshot_load;
 
   always_ff @(posedge clk) begin
     if (clear) begin
@@ -98,11 +102,7 @@ module p2l_apb_counters (
     logic [31:0] held;
 
     always_ff @(posedge snapshot_clk[i]) begin
-      if (rst) begin
-        held <= '0;
-      end else begin
-        held <= counter[i];
-      end
+      held <= counter[i];
     end
 
     assign snapshot[i] = held;

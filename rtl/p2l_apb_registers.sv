@@ -27,7 +27,7 @@ module p2l_apb_registers (
 );
 
   localparam int COUNTERS = 10;
-  localparam logic [31:0] IDENTIFIER = 32'h5032_4C01;
+  localparam logic [31:0] IDENTIFIER = 32'h5032_4C03;
   localparam logic [9:0] WORD_ID = 10'h000;
   localparam logic [9:0] WORD_CTRL = 10'h001;
   localparam logic [9:0] WORD_ERR = 10'h002;
@@ -40,12 +40,16 @@ module p2l_apb_registers (
   logic [9:0]                word;
   logic                      read_load;
   logic                      write;
+  logic                      mapped;
+  logic                      writable;
   logic [31:0]               read_value;
   logic [2:0]                ctrl_value;
   logic [3:0]                error;
   logic [3:0]                error_set;
   logic [3:0]                error_clear;
   logic                      capture;
+  logic                      requested;
+  logic                      copy;
   logic                      shadow_enable;
   logic [COUNTERS-1:0]       shadow_clk;
   logic [COUNTERS-1:0][31:0] shadow;
@@ -89,7 +93,14 @@ module p2l_apb_registers (
     end
   end
 
-  assign pslverr = 1'b0;
+  // ERROR RESPONSE
+  // Decoded from the live address in the access cycle, since the slice has no
+  // cycle to register it: a word with no register, or a write to ID or a
+  // counter. Such a transfer changes no register; a read returns 0.
+  assign mapped = (word <= WORD_ERR) ||
+                  (word >= WORD_FIRST_COUNTER && word < WORD_FIRST_COUNTER + 10'(COUNTERS));
+  assign writable = (word == WORD_CTRL) || (word == WORD_ERR);
+  assign pslverr = psel && penable && pready && (pwrite ? !writable : !mapped);
 
   // CTRL
   always_ff @(posedge clk) begin
@@ -101,16 +112,21 @@ module p2l_apb_registers (
   end
 
   // SNAPSHOT REQUEST
-  // A snapshot is captured when the acknowledge toggle catches up, and the
-  // next one is requested at once.
+  // When the acknowledge toggle catches up, the snapshot is copied and the
+  // next one is requested at once. The first round after a clear of the
+  // handshake only requests, because the core's snapshot may be older than
+  // the clear; every copy is of a snapshot loaded after its own request.
   assign capture = !clear && (snapshot_acknowledge == snapshot_request);
-  assign shadow_enable = capture || rst;
+  assign copy = capture && requested;
+  assign shadow_enable = copy || rst;
 
   always_ff @(posedge clk) begin
     if (clear) begin
       snapshot_request <= 1'b0;
+      requested <= 1'b0;
     end else if (capture) begin
       snapshot_request <= !snapshot_request;
+      requested <= 1'b1;
     end
   end
 
@@ -136,10 +152,10 @@ module p2l_apb_registers (
   end
 
   // ERR
-  assign error_set[0] = capture && (snapshot[CRC_ERRORS] != shadow[CRC_ERRORS]);
-  assign error_set[1] = capture && (snapshot[UNEXPECTED_TAGS] != shadow[UNEXPECTED_TAGS]);
-  assign error_set[2] = capture && (snapshot[UNMATCHED_ACKS] != shadow[UNMATCHED_ACKS]);
-  assign error_set[3] = capture && (snapshot[BAD_FRAMES] != shadow[BAD_FRAMES]);
+  assign error_set[0] = copy && (snapshot[CRC_ERRORS] != shadow[CRC_ERRORS]);
+  assign error_set[1] = copy && (snapshot[UNEXPECTED_TAGS] != shadow[UNEXPECTED_TAGS]);
+  assign error_set[2] = copy && (snapshot[UNMATCHED_ACKS] != shadow[UNMATCHED_ACKS]);
+  assign error_set[3] = copy && (snapshot[BAD_FRAMES] != shadow[BAD_FRAMES]);
   assign error_clear = (write && word == WORD_ERR) ? pwdata[3:0] : 4'd0;
 
   always_ff @(posedge clk) begin
@@ -152,7 +168,9 @@ module p2l_apb_registers (
 
   // CONTROL SEND
   // The register is resent whenever the crossing is idle, so the core ends
-  // with this value after a reset of either domain.
+  // with this value after a reset of either domain. control_data changes only
+  // with the request toggle, never by a reset, so it is stable while the
+  // core may copy it.
   assign control_idle = !clear && (control_acknowledge == control_request);
 
   always_ff @(posedge clk) begin
@@ -164,9 +182,7 @@ module p2l_apb_registers (
   end
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      control_data <= 3'b111;
-    end else if (control_idle) begin
+    if (control_idle) begin
       control_data <= ctrl_value;
     end
   end

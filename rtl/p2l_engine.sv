@@ -119,6 +119,7 @@ module p2l_engine #(
   logic             emit_stale;
   logic [113:0]     emit_word;
   logic             emit_credit;
+  logic             queue_waiting;
 
   logic [1:0]       count_appended;
   logic             count_drained;
@@ -253,6 +254,7 @@ module p2l_engine #(
     .emit_stale           (emit_stale),
     .emit_word            (emit_word),
     .emit_credit          (emit_credit),
+    .queue_waiting        (queue_waiting),
     .count_relocated      (count_relocated),
     .count_map_miss       (count_map_miss),
     .count_hazard_hit     (count_hazard_hit),
@@ -287,6 +289,7 @@ module p2l_engine #(
     .emit_stale  (emit_stale),
     .emit_word   (emit_word),
     .emit_credit (emit_credit),
+    .queue_waiting (queue_waiting),
     .rl_valid    (rl_valid),
     .rl_ready    (rl_ready),
     .rl_data     (rl_data)

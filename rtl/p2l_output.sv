@@ -11,6 +11,7 @@ module p2l_output #(
   input  logic         emit_stale,
   input  logic [113:0]  emit_word,
   output logic         emit_credit,
+  output logic         queue_waiting,   // a word will wait in the queue next cycle
 
   // RELOCATION PORT
   output logic         rl_valid,
@@ -43,6 +44,11 @@ module p2l_output #(
   assign pop = advance & !queue_empty;
   assign queue_write = push & !bypass;
   assign port_load = pop | bypass;
+
+  // A word that waits in the queue delays every later entry by a cycle while
+  // entries keep coming, so the validity check takes no response while one
+  // waits (the 5-cycle bound from response to entry).
+  assign queue_waiting = (count + COUNT_BITS'(queue_write) - COUNT_BITS'(pop)) != '0;
 
   always_ff @(posedge clk) begin
     if (rst) begin

@@ -35,6 +35,7 @@ module p2l_validity #(
   output logic        emit_stale,
   output logic [113:0] emit_word,
   input  logic        emit_credit,
+  input  logic        queue_waiting,
 
   // COUNTER EVENTS
   output logic        count_relocated,
@@ -511,7 +512,9 @@ module p2l_validity #(
   logic marker_hold;
 
   // Every accepted response owns an output slot until it is dropped or leaves on rl,
-  // so the pipeline behind the response port never stalls. An unexpected tag gives
+  // so the pipeline behind the response port never stalls. No response is taken while
+  // a word waits in the output queue, so an entry leaves on rl 5 cycles after its
+  // response whenever rl_ready stays high; responses wait at the map cache instead. An unexpected tag gives
   // its slot back a cycle late, from the registered counter pulse. A stale last record
   // keeps its slot for the marker that replaces it.
   assign credit_next = credit - 4'(response_valid) + 4'(count_unexpected_tag)
@@ -545,7 +548,7 @@ module p2l_validity #(
       mc_rsp_ready <= 1'b0;
     end else begin
       credit <= credit_next;
-      mc_rsp_ready <= (credit_next > 4'(mc_rsp_ready) + 4'(marker_hold)) & !force_bubble;
+      mc_rsp_ready <= (credit_next > 4'(mc_rsp_ready) + 4'(marker_hold)) & !force_bubble & !queue_waiting;
     end
   end
 
