@@ -34,53 +34,9 @@ build/synth/p2l_engine.v: build/synth/inputs.sha
 
 synth: build/synth/p2l_engine.v
 
-# REVISION A1
-# The metal revision's RTL and bench are A0's with the patches under eco/ applied to copies
-A1_DIR := build/a1
-A1_PATCHES := eco/a1_rtl.patch eco/a1_tb.patch
-A1_SOURCES := $(A1_DIR)/src/patched
-
-$(A1_DIR)/sources.sha: FORCE
-	$(call stamp,$@,$(RTL_FILES) $(wildcard tb/*.sv tb/models/*.v) $(A1_PATCHES))
-
-$(A1_SOURCES): $(A1_DIR)/sources.sha
-	rm -rf $(A1_DIR)/src && mkdir -p $(A1_DIR)/src && cp -r rtl tb $(A1_DIR)/src/
-	for patch in $(A1_PATCHES); do patch -d $(A1_DIR)/src -p1 --fuzz=0 --no-backup-if-mismatch < $$patch || exit 1; done
-	touch $@
-
-a1-sources: $(A1_SOURCES)
-
-# SYNTHESIS OF A1
-A1_RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design_a1.json"))["files"]))' 2>/dev/null)
-
-$(A1_DIR)/synth/inputs.sha: $(A1_SOURCES) FORCE
-	$(call stamp,$@,$(A1_RTL_FILES) design_a1.json constraints/p2l_engine_func.sdc tools/synth.tcl)
-
-$(A1_DIR)/synth/p2l_engine.v: $(A1_DIR)/synth/inputs.sha
-	@mkdir -p $(@D)
-	$(call synthesize,$(@D),$(A1_RTL_FILES))
-	@grep -E "FLOW-04[012]" $(@D)/synth.log || true
-
-synth-a1: $(A1_DIR)/synth/p2l_engine.v
-
-# CHANGED CONES
-# The compare points that differ between A0's and A1's synthesized APB slice, which the patch
-# of the layout must change (tools/a1_cones.sh); it fails if the two do not differ
-a1-cones: $(A1_SOURCES)
-	tools/a1_cones.sh p2l_apb_registers $(A1_DIR)/cones rtl/p2l_pkg.sv rtl/p2l_clock_gate.sv \
-	  rtl/p2l_apb_registers.sv -- rtl/p2l_pkg.sv rtl/p2l_clock_gate.sv $(A1_DIR)/src/rtl/p2l_apb_registers.sv \
-	  > $(A1_DIR)/cones.txt || { cat $(A1_DIR)/cones.txt; exit 1; }
-	cat $(A1_DIR)/cones.txt
-
-bench-a1: $(A1_SOURCES)
-	$(MAKE) bench BENCH_DESIGN=design_a1.json BENCH_DIR=$(A1_DIR)/tb
-
-.PHONY: a1-sources synth-a1 a1-cones bench-a1
-
 include flow/layout.mk
 include flow/kit.mk
 include flow/eco.mk
-include flow/a1.mk
 include model/model.mk
 include tb/bench.mk
 include tests/tests.mk
@@ -92,29 +48,24 @@ clean:
 SIGNOFF_CONFIG := signoff/p2l_engine.toml
 CI_CHECKS := lock,design,bench,coverage,mutants
 
-ci: a1-sources kit
+ci: kit
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) --out build/signoff/ci -j $(THREADS)
-	signoff run signoff/p2l_engine_a1.toml --only $(CI_CHECKS) --out build/signoff/ci_a1 -j $(THREADS)
 	signoff validate signoff/p2l_engine_eco.toml
 	$(MAKE) kit-test place check-floorplan equiv THREADS=$(THREADS)
 	signoff run $(SIGNOFF_CONFIG) --early build/layout/3_place.def --out build/signoff/early -j $(THREADS)
 
-# Whole sign-off of the frozen design, its ECO and revision A1, each followed by the
+# Whole sign-off of the frozen design and its ECO side by side, each followed by the
 # project's own checks. SIGNOFF_FLAGS passes --record or --release. Outside CI.
-# A sign-off run holds about 10 GB and its tools more; three side by side ran out of the
-# machine's 47 GB twice (R46, R50), so A1's run starts when the frozen design's ends.
 SIGNOFF_FLAGS ?=
 OWN_CHECKS := check-floorplan check-floorplan-final check-cells x-check equiv-final
 ECO_CHECKS := check-floorplan-eco check-cells-eco x-check equiv-eco
-A1_CHECKS := check-floorplan-a1 check-cells-a1 x-check-a1 equiv-a1
-SIGNOFF_LEVELS := p2l_engine p2l_engine_eco p2l_engine_a1
+SIGNOFF_LEVELS := p2l_engine p2l_engine_eco
 
 # $(call signoff_level,NAME) starts the sign-off run of one level in the background
 signoff_level = signoff run signoff/$(1).toml -j 4 --out build/signoff/$(1) $(SIGNOFF_FLAGS) \
   > build/signoff/$(1).log 2>&1 &
 
-signoff: build/layout/final.gds build/eco/eco.gds build/eco/reports/summary.rpt a1-sources \
-  $(A1_DIR)/synth/p2l_engine.v $(A1_DIR)/a1.gds $(A1_DIR)/reports/summary.rpt
+signoff: build/layout/final.gds build/eco/eco.gds build/eco/reports/summary.rpt
 	@mkdir -p build/signoff
 	@$(call signoff_level,p2l_engine) frozen=$$!; sleep 60; \
 	$(call signoff_level,p2l_engine_eco) eco=$$!; \
@@ -123,12 +74,8 @@ signoff: build/layout/final.gds build/eco/eco.gds build/eco/reports/summary.rpt 
 	$(MAKE) scan-shift SCAN_NETLIST=build/layout/final.v || status=1; \
 	$(MAKE) -k $(ECO_CHECKS) THREADS=3 || status=1; \
 	$(MAKE) scan-shift SCAN_NETLIST=build/eco/eco.v || status=1; \
-	$(MAKE) -k $(A1_CHECKS) THREADS=3 || status=1; \
-	$(MAKE) scan-shift SCAN_NETLIST=$(A1_DIR)/a1.v || status=1; \
 	wait $$frozen || status=1; \
-	$(call signoff_level,p2l_engine_a1) a1=$$!; \
 	wait $$eco || status=1; \
-	wait $$a1 || status=1; \
 	for level in $(SIGNOFF_LEVELS); do \
 	  grep -E "^(PASS|FAIL|ERROR|OPEN|N/A|SIGNOFF)" build/signoff/$$level.log; \
 	done; \
@@ -138,16 +85,12 @@ signoff: build/layout/final.gds build/eco/eco.gds build/eco/reports/summary.rpt 
 equiv-eco: build/eco/eco.v
 	$(call equiv_netlist,build/eco/eco.v,build/eco/equiv)
 
-x-check-a1: $(A1_SOURCES)
-	$(MAKE) x-check X_DESIGN=design_a1.json X_DIR=$(A1_DIR)/x_check
-
-.PHONY: x-check-a1 equiv-eco
+.PHONY: equiv-eco
 
 # Power of each whole sign-off run by unit and kind (flow/power_breakdown.py), after make signoff
 power-breakdown:
 	@for name in $(SIGNOFF_LEVELS); do \
 	  netlist=build/layout/final.v; [ $$name = p2l_engine_eco ] && netlist=build/eco/eco.v; \
-	  [ $$name = p2l_engine_a1 ] && netlist=$(A1_DIR)/a1.v; \
 	  python3 flow/power_breakdown.py --instances build/signoff/$$name/power/instances.tsv --netlist $$netlist \
 	    --limits signoff/$$name.limits.toml --report build/signoff/$$name/report.json --label $$name \
 	    > build/signoff/$$name/power_breakdown.rst || exit 1; \

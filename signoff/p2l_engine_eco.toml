@@ -1,7 +1,5 @@
 include = ["signoff/p2l_engine_eco.limits.toml", "signoff/p2l_engine_common.toml"]
 
-# Revision A0. The design file and the constant apb_pslverr stand in each level's own file,
-# since included files cannot override one another
 design = "design.json"
 
 # The frozen design after the late kit update, taken by the ECO stage (flow/eco.tcl) on its
@@ -34,8 +32,3 @@ rcx = "build/kit/rcx_patterns.rules"
 start = "build/layout/final.def"
 keep = ["logic", "pins", "pin_order", "outline", "placement"]
 reason = "the ECO only resizes and buffers; new and resized cells are legalized around cells held in place"
-
-[[allow]]
-what = "constant_output"
-names = ["apb_pslverr"]
-reason = "revision A0's APB slice never signals an error"
