@@ -265,6 +265,25 @@ foreach port $clock_ports {
 # SCAN CHAINS IN THE ORDER OF THE TREE
 source $flow_dir/scan_reorder.tcl
 
+# A lockup latch is placed between its two flops, away from the leaf of the flop it follows,
+# and its clock wire loads that leaf like several registers: on a BUFx3 leaf one reached 62.5 ps
+# of clock-pin slew at TT (R55). Its leaf gets the drive of a leaf that takes a macro gate.
+set upsized 0
+foreach inst [$block getInsts] {
+  if {![string match scan_lockup_* [$inst getName]]} continue
+  set driver [[driver_of [[$inst findITerm CLK] getNet]] getInst]
+  set master [[$driver getMaster] getName]
+  if {![regexp {^BUFx(\d+)(f?)_ASAP7_75t_(\w+)$} $master -> drive fast flavour] || $drive >= $leaf_min_drive} continue
+  set stronger [[ord::get_db] findMaster BUFx${leaf_min_drive}f_ASAP7_75t_$flavour]
+  if {$stronger eq "NULL"} {
+    error "no BUFx${leaf_min_drive}f in flavour $flavour for the leaf of [$inst getName]"
+  }
+  $driver swapMaster $stronger
+  incr upsized
+  puts "Leaf buffer [$driver getName] of [$inst getName]: $master to [$stronger getName]"
+}
+puts "Leaf buffers upsized for lockup latches: $upsized"
+
 # Repair must not resize tree cells. It once turned a trunk buffer into a delay cell for hold,
 # which put 130 ps of skew on a port register.
 set tree_cells {}
