@@ -163,6 +163,8 @@ Clocks and resets
 * ``core_clk`` is the 1.0 GHz fabric clock and ``apb_clk`` the 200 MHz APB
   clock. They are asynchronous, and the block needs no phase relation between
   them.
+* Both clocks run without stopping in functional mode.
+* Functional operation is specified at the nominal clocks only.
 * In scan shift both clocks run at 100 MHz from the tester, ``scan_en`` is high
   through every shift cycle and low in functional mode.
 * ``core_rst_n`` and ``apb_rst_n`` are active low and may be asserted and
@@ -178,20 +180,30 @@ Clocks and resets
 Revisions
 =========
 
-Two revisions of the block exist, A0 and the metal revision A1, with the same
-ports, pins, outline, timing models' budgets and base layers. Software tells
-them apart by the low byte of ID (0x000): 0x01 is A0 and 0x02 is A1. The upper
-24 bits, 0x50324C, are the same in both.
+Three revisions of the block exist. A1 is a metal revision on A0's base layers,
+with A0's pins and outline. B0 has new base layers. All three have the same
+ports and port budgets. Software tells them apart by the low byte of ID
+(0x000): 0x01 is A0, 0x02 is A1 and 0x03 is B0. The upper 24 bits, 0x50324C,
+are the same in all three.
 
-* On A1, a transfer to an address with no register, or a write to ID or a
-  counter, ends with ``apb_pslverr`` high in its access cycle. The APB
+* On A1 and B0, a transfer to an address with no register, or a write to ID or
+  a counter, ends with ``apb_pslverr`` high in its access cycle. The APB
   interconnect must pass the error to the master, and a driver should treat it
   as a fault of its own access. The transfer changes no register either way.
 * On A0, ``apb_pslverr`` is tied low and such a transfer reads 0. A driver that
-  must serve both revisions reads ID first and relies on the error response
+  must serve every revision reads ID first and relies on the error response
   only where the low byte is 0x02 or higher.
+* On B0, ``mc_rsp_ready`` is low while a word waits in the output queue, so
+  while ``rl`` is stalled responses wait at the map cache sooner than on A0 and
+  A1. The ``rl`` latency of ``interface.rst`` then holds after a stall, which
+  on A0 and A1 it may not.
+* On B0, the counters read 0 after an APB reset until the first snapshot
+  requested after the reset arrives, and the first snapshot after a core reset
+  holds the counts since the reset. On A0 and A1 the first counts after an APB
+  reset can be a snapshot from before the reset, and those after a core reset
+  can be torn between old and cleared values.
 * Nothing else in the register map, the streaming ports or the core domain
-  differs between the two.
+  differs between the three.
 
 Hand-off views
 ==============

@@ -207,7 +207,7 @@ Ports
      - out
      - 1
      - APB
-     - error response (A1), always 0 in A0
+     - error response (A1, B0), always 0 in A0
    * - ``scan_en``
      - in
      - 1
@@ -354,6 +354,9 @@ Lookup request and response, mc_req and mc_rsp
      - others
      - ignored
 
+A segment's lookups are issued in ascending {LBA, slot} order, records with a
+bad CRC skipped, and segments in the order they arrived on ``fb_vic``.
+
 Map-commit acknowledgment, mc_ack
 ---------------------------------
 
@@ -446,121 +449,157 @@ transfer also signals an error depends on the revision (see Revisions).
 
 .. list-table::
    :header-rows: 1
-   :widths: 9 17 8 13 53
+   :widths: 8 15 7 11 33 26
 
    * - Address
      - Name
      - Access
      - Reset
      - Content
+     - Counted at
    * - 0x000
      - ID
      - RO
      - 0x50324C0R
-     - constant; the low byte R is the revision (0x01 in A0, 0x02 in A1)
+     - constant; the low byte R is the revision (0x01 in A0, 0x02 in A1,
+       0x03 in B0)
+     -
    * - 0x004
      - CTRL
      - RW
      - 0x00000007
      - [0] APPEND_EN, [1] DRAIN_EN, [2] GC_EN
+     -
    * - 0x008
      - ERR
      - W1C
      - 0
      - [0] CRC error, [1] unexpected tag, [2] unmatched acknowledgment,
        [3] bad frame
+     -
    * - 0x010
      - APPENDED
      - RO
      - 0
      - records accepted on ``fb_cmp``
+     - ``fb_cmp`` transfer
    * - 0x014
      - DRAINED
      - RO
      - 0
      - segments sent on ``fb_seg``
+     - transfer of the segment's last data beat on ``fb_seg``
    * - 0x018
      - VICTIMS
      - RO
      - 0
      - records taken from ``fb_vic`` data beats
+     - the sorter takes the beat from its 4-beat FIFO
    * - 0x01C
      - RELOCATED
      - RO
      - 0
      - records judged live and queued for ``rl``, including those whose
        update is later refused
+     - ``mc_rsp`` transfer of the response
    * - 0x020
      - MAP_MISSES
      - RO
      - 0
      - records stale by the page check
+     - ``mc_rsp`` transfer of the response
    * - 0x024
      - HAZARD_HITS
      - RO
      - 0
      - records stale only by the hazard check
+     - ``mc_rsp`` transfer of the response
    * - 0x028
      - CRC_ERRORS
      - RO
      - 0
      - victim records with a bad CRC
+     - the sorter's CRC check
    * - 0x02C
      - UNMATCHED_ACKS
      - RO
      - 0
      - acknowledgments that matched no hazard entry
+     - ``mc_ack`` transfer
    * - 0x030
      - UNEXPECTED_TAGS
      - RO
      - 0
      - responses whose tag had no lookup in flight
+     - ``mc_rsp`` transfer of the response
    * - 0x034
      - BAD_FRAMES
      - RO
      - 0
      - ``fb_vic`` beats or headers dropped
+     - the sorter takes the beat from its 4-beat FIFO
 
 Unused bits read 0.
 
 Revisions
 ---------
 
-Revision A0 is the base-layer design. Revision A1 is its first metal
-revision: it keeps every cell of A0 and changes only signal wiring, so the
-ports, timing budgets, throughput and latencies are the same. The two differ
-in the APB slice alone.
+Revision A0 is the first base-layer design. A1 is a metal revision of A0 that
+keeps every cell and changes only signal wiring. B0 has new base layers, built
+from RTL that has A1's APB behaviour and three repairs. The ports, timing budgets
+and throughput are the same in all three.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 35 35
+   :widths: 28 24 24 24
 
    * - Item
      - A0
      - A1
+     - B0
    * - ID
      - 0x50324C01
      - 0x50324C02
+     - 0x50324C03
    * - ``apb_pslverr``, transfer to a word with no register (read or write)
      - 0
+     - 1 in the access cycle
      - 1 in the access cycle
    * - ``apb_pslverr``, write to ID or a counter
      - 0
      - 1 in the access cycle
+     - 1 in the access cycle
    * - ``apb_pslverr``, any other cycle
      - 0
      - 0
+     - 0
+   * - ``mc_rsp_ready`` while a word waits in the output queue
+     - as output credits allow
+     - as output credits allow
+     - low
+   * - ``rl`` bound under Latency, after a stall of ``rl``
+     - can be missed
+     - can be missed
+     - met
+   * - First shadow copy after an APB reset
+     - can be the last snapshot from before the reset
+     - can be the last snapshot from before the reset
+     - a snapshot requested after the reset, counters read 0 until it arrives
+   * - First shadow copy after a core reset
+     - can be torn between the old and the cleared counts
+     - can be torn between the old and the cleared counts
+     - the cleared counters and any events counted since
 
-In A1, ``apb_pslverr`` is high in the access cycle (``apb_psel``,
+In A1 and B0, ``apb_pslverr`` is high in the access cycle (``apb_psel``,
 ``apb_penable`` and ``apb_pready`` high) of a transfer to an address that
 holds no register, and of a write to a read-only register (ID and the ten
 counters). CTRL (0x004) and ERR (0x008) are the only writable registers, and
 0x00C and 0x038 to 0xFFC hold none. The byte offset ``apb_paddr[1:0]`` is not
-decoded. An error transfer changes no register, and its read data is 0, as in
-A0. ``apb_pslverr`` is low in every other cycle, in reset too. It is decoded
-from the live address and controls of the access cycle, so its path from the
-APB inputs has 1.0 ns of the 5.0 ns period, after the 2.0 ns input and output
-budgets.
+decoded. An error transfer changes no register, and an error read returns 0,
+as in A0. ``apb_pslverr`` is low in every other cycle, in reset too. It is
+decoded from the live address and controls of the access cycle, so its path
+from the APB inputs has 1.0 ns of the 5.0 ns period, after the 2.0 ns input and
+output budgets.
 
 Control bits
 ------------
@@ -586,6 +625,9 @@ by a core reset only. The APB side reads a shadow copy that is refreshed
 continuously through the snapshot crossing. All ten counters of one shadow copy
 are taken in the same ``core_clk`` cycle. A read returns counts no older than 8
 ``apb_clk`` plus 8 ``core_clk`` periods before the read's setup cycle.
+
+Each event is counted at the step given in the register table. A counter holds
+an event at most 8 ``core_clk`` cycles after that step.
 
 An ERR bit is set when a shadow update changes its counter, and is cleared by
 writing 1 to it. When a set and a clear meet in one cycle, the bit stays set.
@@ -643,13 +685,13 @@ The minimum length of each reset and what it clears inside are specified in
    * - ``rl``
      - Entries and markers not yet sent, including an entry held on the port.
    * - ``apb_``
-     - Nothing. The registers stay, and the counters read 0 after the next
-       snapshot.
+     - Nothing. The registers stay, and the first snapshot requested after the
+       reset holds the counts since the reset.
 
-An APB reset abandons a transfer in progress. A transfer whose setup cycle
-falls in reset waits with ``apb_pready`` low and completes once the slice
-leaves reset. A write then takes effect and a read returns its register. An
-APB reset abandons nothing on the core ports.
+A transfer in progress when an APB reset starts waits with ``apb_pready`` low
+and completes once the slice leaves reset, like one whose setup cycle falls in
+reset. A write then takes effect and a read returns its register. An APB reset
+abandons nothing on the core ports.
 
 An access in the first cycle after a reset
 ------------------------------------------
@@ -661,8 +703,8 @@ An access in the first cycle after a reset
 * A completion accepted in the first cycles after the reset takes slot 0 of its
   zone, whatever the zone held before.
 * An APB access in the first cycle after the APB reset completes with the
-  reset values, and counters read 0 until the first snapshot arrives. Its CTRL
-  write reaches the core like any other.
+  reset values, and counters read 0 until the first snapshot requested after
+  the reset arrives. Its CTRL write reaches the core like any other.
 
 Requests that meet
 ==================

@@ -368,9 +368,19 @@ again from R+2.
 accepted response holds a place in the output queue until it is dropped or
 leaves on ``rl``, so the pipeline behind the response port never stalls. A
 stale last record is not dropped in this sense. Its place passes to the marker
-that replaces it and is freed when that marker leaves. When
-the map cache answers faster than ``rl`` drains, responses wait at the map
-cache.
+that replaces it and is freed when that marker leaves.
+
+``mc_rsp_ready`` is also low in every cycle in which a word waits in the
+output queue. The output unit tells in each cycle whether the queue will hold
+a word in the next (``queue_waiting``), and that signal clears the ready
+flop's input. A
+waiting word delays every later entry by a cycle while responses keep
+arriving, so without the hold a relocated record could miss the ``rl`` bound
+of ``interface.rst``. With it, a relocated record whose response is accepted
+in cycle T leaves on ``rl`` by T+5 whenever ``rl_ready`` is high from T on.
+With ``rl_ready`` high in every cycle the queue never holds a word, so the rate
+is unchanged. While ``rl`` is stalled, responses wait at the map cache once the
+output queue holds a word.
 
 Each parity keeps one end-pending bit, set in the cycle its segment's last
 record is taken and cleared by whichever path queues the segment's end. In the
@@ -442,11 +452,20 @@ The slice is split at the clock boundary.
   holds the core's copy of CTRL, which gates the units.
 
 Two request and acknowledge toggle handshakes cross the boundary through
-two-flop synchronizers (``p2l_sync``). The data of each crossing is held stable
-from the request toggle until the acknowledgment returns.
+two-flop synchronizers (``p2l_sync``). A reset of either domain clears both
+ends of both handshakes. The data of each crossing is held stable from the
+request toggle until the acknowledgment returns, through a reset of either
+domain as well, because no reset touches it. The core's snapshot register
+(``held``, 320 flops) changes only when the core loads it at its acknowledge
+toggle, and the APB half's ``control_data`` only with its request toggle.
 
-* Snapshot. The APB half requests a snapshot again as soon as the previous one
-  is captured, so the shadow copy is refreshed continuously.
+* Snapshot. The core loads its snapshot register from the counters when a new
+  request arrives and acknowledges it. The APB half copies the snapshot into
+  the shadow when the acknowledgment returns and requests the next one at
+  once, so the shadow copy is refreshed continuously. After every clear of the
+  handshake the first round only requests, because the snapshot register may
+  still hold counts from before the clear. Every copy into the shadow is thus
+  of a snapshot loaded after its own request.
 * Control. The APB half resends CTRL whenever the crossing is idle, so the core
   ends with the register's value after a write or a reset of either domain.
 
@@ -454,10 +473,10 @@ ERR bits are set by the APB half when a snapshot update changes the matching
 counter.
 
 The read data is selected from the live address and loaded into the
-``prdata`` register at the end of the setup cycle. In revision A0
-``apb_pslverr`` is tied low. Revision A1 decodes it from the live address,
-``apb_pwrite``, select, enable and ``apb_pready`` in the access cycle, and its
-ID's low byte is 0x02 (see Metal revision A1).
+``prdata`` register at the end of the setup cycle. ``apb_pslverr`` is decoded
+from the live address, ``apb_pwrite``, select, enable and ``apb_pready`` in the
+access cycle. ID's low byte is 0x03, revision B0 (``interface.rst``,
+Revisions).
 
 Wrappers
 --------
@@ -796,13 +815,16 @@ Core reset alone
   the free list and the outstanding-tag vector clears. A late response to a
   lookup from before the reset is dropped and counted.
 * Entries and markers not yet sent on ``rl`` are lost.
-* The counters clear. The core's copy of CTRL returns to all enabled until the
+* The counters clear, and the snapshot register keeps its counts until the
+  core next loads it. The core's copy of CTRL returns to all enabled until the
   control crossing delivers the APB register again, at most 4 ``apb_clk`` plus
-  4 ``core_clk`` periods after the reset is released.
-* In the APB domain the registers keep their values. The APB end of both
-  handshakes is cleared while the core reset is seen there, and the snapshot
-  and control crossings restart from it. The first snapshot after the reset
-  shows the cleared counters, so ERR bits whose counters were not zero set.
+  4 ``core_clk`` periods after the reset synchronizer releases the domain that
+  was reset.
+* In the APB domain the registers and the shadow counters keep their values.
+  The APB end of both handshakes is cleared while the core reset is seen
+  there, and the snapshot and control crossings restart from it. The first
+  copy into the shadow after the reset holds the cleared counters and any
+  events counted since, so ERR bits whose counters were not zero set.
 
 APB reset alone
 ---------------
@@ -812,9 +834,11 @@ APB reset alone
 * The core keeps working and counting. The core end of both handshakes is
   cleared while the APB reset is seen in the core domain. After the reset the
   control crossing resends CTRL, so the core takes the reset value (all
-  enabled) as well.
-* The first snapshot after the reset loads the current counts, so ERR bits
-  whose counters are not zero set again.
+  enabled) as well, at most 4 ``apb_clk`` plus 4 ``core_clk`` periods after the
+  reset synchronizer releases the domain that was reset.
+* The counters read 0 until the first snapshot requested after the reset
+  arrives. That snapshot holds the current counts, so ERR bits whose counters
+  are not zero set again.
 
 Minimum reset length
 --------------------
@@ -1253,80 +1277,12 @@ in its place.
 Metal revision A1
 =================
 
-Revision A1 is the first metal revision of the ECO layout, which is revision
-A0 with the frozen design. It adds the APB error response and the revision in
-ID's low byte (``interface.rst``, Revisions). Its base layers are A0's: every
-cell stays, in its place, with its size and threshold voltage, and so do fill,
-the clock tree, pins and outline. Only signal wires and vias on M1 to M7 and
-V1 to V6 change. V7, M8, V8 and M9 carry only power and are not touched.
-
-Sources
--------
-
-``rtl/`` and ``tb/`` stay A0's, so the frozen flow, the ECO and their sign-off
-build from them unchanged. A1 is one patch of the RTL (``eco/a1_rtl.patch``)
-and one of the testbench (``eco/a1_tb.patch``), which ``make a1-sources``
-applies to copies under ``build/a1/src``. A1 has its own design file,
-``design_a1.json``, which names the two patched copies, and its synthesis
-(``make synth-a1``) runs the frozen design's script on them.
-
-Changed cones
--------------
-
-Only ``p2l_apb_registers`` changes. ``make a1-cones`` synthesizes the module
-from both revisions and lists every compare point that differs, with
-registers paired by name. The points are ``pslverr`` and the data inputs of
-``prdata[0]`` and ``prdata[1]``, and nothing else. The patch is written
-against A0's layout netlist from these cones:
-
-* ``apb_pslverr`` is psel and penable and pready, and then ``!writable`` for a
-  write or ``!mapped`` for a read, of the word ``apb_paddr[11:2]``. A0's
-  constant driver of the port (a tie cell and its buffer) is cut off.
-* An ID read loads ``prdata`` when ``id_hit`` (read load and word 0) is high.
-  With A0's data inputs ``d0`` and ``d1`` of ``prdata[1:0]`` kept as inputs of
-  the patch, A1's are ``d0 & !id_hit`` and ``d1 | (d0 & id_hit)``. At an ID
-  read ``d0`` is 1 outside reset and 0 in it, so ``d1`` then follows the reset
-  as A1's RTL does.
-
-The patch (``eco/a1_patch.v``) is mapped onto the spare kinds alone, 40
-gates. Each APB input meets it through a spare buffer beside the port's own
-input buffer, since every port must meet a buffer first, ``apb_pslverr`` is
-driven through a spare BUFx4, and A0's small D driver of ``prdata[0]`` meets
-the two data gates through a spare BUFx2. One more spare BUFx2 before
-``u_hazard.ack_lba[27]`` keeps hold at SS within 1 ps of A0's, since the input
-delays count from the registers' mean clock arrival, which the patch's wires
-moved 1.8 ps earlier. Its correctness rests on the
-equivalence of A1's routed netlist with A1's RTL, by sign-off's equiv and rtl
-checks and the project's own check.
-
-Layout
-------
-
-``make a1`` starts from A0's routed ECO database and never runs placement or
-repair. The gates that drive A0's pins take the free spare of their kind
-nearest to those pins first, and the rest follow in topological order, each on
-the free spare of its kind nearest to the centroid of what it connects. A used
-spare's inputs leave its group's tie cell, and the gates that the patch
-replaces stay in place with their outputs cut. Every net whose pins differ
-from A0's is ripped up and routed again: the patch's nets, the tie nets of the
-groups whose spares are used, the cut gates' old output nets and the nets that
-gained or lost a pin. Every other net keeps its wiring. The router can move a
-neighbour's wire to clear a short with a new net, so a route that does is
-taken back and tried again with the router's next seed (up to four tries),
-and the stage stops if a net outside its list still changed. Timing is
-repaired by spare buffers and routing alone.
-
-Sign-off
---------
-
-The level ``p2l_engine_a1`` (``signoff/p2l_engine_a1.toml``) has the ECO
-level's limits and its three corners with the update's extraction rules, since
-without them the new nets would be timed on the stock rules, 8 to 12% too
-light. Its frozen check compares A1's layout with A0's ECO DEF and keeps ports,
-pins, pin order, outline, clock tree, base layers and the power layers.
-Included files cannot override one another, so the design file and the
-allowance of a constant ``apb_pslverr`` stand in each level's own
-configuration and not in the shared include.
+A1 was a metal revision of A0's ECO layout. It added the APB error response
+and the revision in ID's low byte on spare cells, with A0's base layers
+unchanged. Its patches, scripts and level configuration are kept under
+``eco/a1/`` and run at commit e38c183 (release 1.5), not at the current
+commit, and are outside the build and CI. B0 carries its function in
+``rtl/``.
 
 RTL freeze
 ==========
@@ -1352,3 +1308,13 @@ failing test, and its run record names it.
   94.9 mW in the macros' own clock pins. The change touches only the three
   wrappers, a new gate wrapper and the ports that carry ``scan_en`` to them;
   the locked testbench passes unchanged.
+* Revision B0 repairs three faults found at the ports, each shown by a test
+  of the testbench that fails on the earlier RTL
+  (``runs/r55_release_1_6.rst``). After a stall of ``rl`` an entry could leave
+  later than the 5-cycle bound, so ``mc_rsp_ready`` is now held low while a
+  word waits in the output queue. After an APB reset the first copy into the
+  shadow could be a stale snapshot, so the first round after a clear of the
+  handshake only requests. A core reset cleared the snapshot register while
+  the APB half could be copying it, so the snapshot register, and likewise the
+  APB half's control data, are no longer reset. The same change brings A1's
+  error response and ID 0x50324C03 into ``rtl/``.
