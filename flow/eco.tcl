@@ -437,9 +437,17 @@ dict for {name place} $eco_places {
     dict set changed_cells $name 1
   }
 }
+# A net that the wiring check faults, such as one with a loop that the router left and does not
+# count as a violation (2 on B0's first route, R55), is routed again as well
+set fault_nets {}
+if {$wiring_check ne ""} {
+  set fault_nets [wiring_fault_nets]
+}
+puts "Nets with wiring faults before the route: [llength $fault_nets]"
 set rerouted {}
 dict for {name pins} [net_pins] {
-  set touched [expr {![dict exists $frozen_pins $name] || [dict get $frozen_pins $name] ne $pins}]
+  set touched [expr {![dict exists $frozen_pins $name] || [dict get $frozen_pins $name] ne $pins ||
+    $name in $fault_nets}]
   foreach pin $pins {
     if {$touched} break
     set touched [dict exists $changed_cells [lindex $pin 0]]
