@@ -75,7 +75,10 @@
       "+test=resets",
       "+test=errors",
       "+test=backpressure",
-      "+test=random +seed=1"
+      "+test=random +seed=1",
+      "+test=rl_stall",
+      "+test=apb_reset_counts",
+      "+test=reset_phases"
     ],
     "timescale": "1ns/1ps"
   },

@@ -5,7 +5,7 @@ module p2l_tb;
   localparam int VICTIM_RING = 32;
   localparam int SEGMENT_RING = 512;
   localparam int COMPLETION_RING = 65536;
-  localparam int HISTORY_DEPTH = 128;
+  localparam int HISTORY_DEPTH = 256;
   localparam int NEVER = 32'h7fffffff;
   localparam int RESET_DELAY = 4;           // edges from a sampled reset level to the outputs
   localparam real APB_PERIOD = 5.0;
@@ -361,6 +361,7 @@ module p2l_tb;
   int tag_freed [TAG_COUNT];
   logic [31:0] tag_ppa [TAG_COUNT];
   int deadlines[$];
+  int rl_stall_cycle;                       // last cycle with rl_ready low
   int response_waits;
   int victim_waits;
   int request_gaps;
@@ -1128,9 +1129,9 @@ module p2l_tb;
                      relocated, stale, crc_bad));
   endtask
 
-  // An entry must be on rl by T+5. An rl cycle with ready high and valid low after that is a miss;
-  // entries queued ahead of it may delay it.
-  task automatic check_deadlines(input bit idle_edge);
+  // A relocated record whose response was taken in cycle T must leave on rl by cycle T+5 when rl_ready has
+  // been high in every cycle from T on. A low rl_ready in any of those cycles exempts it.
+  task automatic check_deadlines();
     int code;
     int index;
     int slot;
@@ -1140,19 +1141,16 @@ module p2l_tb;
       code = deadlines[position];
       index = (code / SEGMENT_SLOTS) % VICTIM_RING;
       slot = code % SEGMENT_SLOTS;
-      if (victim_identity[index] != code / SEGMENT_SLOTS || victim_emitted[index][slot] || !victim_active[index]) begin
+      if (victim_identity[index] != code / SEGMENT_SLOTS || victim_emitted[index][slot] || !victim_active[index] ||
+          rl_stall_cycle >= victim_answered[index][slot]) begin
         deadlines.delete(position);
         continue;
       end
       if (cycle < victim_answered[index][slot] + 5) break;
-      if (idle_edge) begin
-        fail($sformatf("no rl entry for segment %h slot %0d record %h by cycle %0d (response %h at %0d), rl idle",
-                       victim_segment[index], slot, victim_word[index][slot], cycle,
-                       victim_response[index][slot], victim_answered[index][slot]));
-        deadlines.delete(position);
-        continue;
-      end
-      position++;
+      fail($sformatf("no rl entry for segment %h slot %0d record %h by cycle %0d (response %h at %0d, rl_ready high since)",
+                     victim_segment[index], slot, victim_word[index][slot], cycle,
+                     victim_response[index][slot], victim_answered[index][slot]));
+      deadlines.delete(position);
     end
   endtask
 
@@ -1558,7 +1556,8 @@ module p2l_tb;
         receive_response();
       end
       if (rl_valid === 1'b1 && rl_ready) receive_relocation();
-      if (!core_quiet) check_deadlines(rl_ready && rl_valid === 1'b0);
+      if (rl_ready !== 1'b1) rl_stall_cycle = cycle;
+      if (!core_quiet) check_deadlines();
       if (mc_rsp_valid && mc_rsp_ready !== 1'b1) response_waits++;
       if (fb_vic_valid && fb_vic_ready !== 1'b1) victim_waits++;
       if (lookups.size() > 0 && mc_req_valid !== 1'b1) request_gaps++;
@@ -1604,6 +1603,100 @@ module p2l_tb;
       end
       error_bits_known = 1;
     end
+  end
+
+  // ------------------------------------------------------------------
+  // CROSSING DATA CHECKS
+  // ------------------------------------------------------------------
+
+  // A check of the RTL mechanism through hierarchical references, because a torn copy does not show in two-state
+  // simulation. The data of each crossing must not change from the toggle that a copy answers until the copy, nor
+  // in the copying flop's own clock cycle. The toggle answered is followed through each synchronizer as the time of
+  // the last toggle its first flop sampled, and a clear of the synchronizer counts as a toggle at the clear. Every
+  // signal watched is a flop, so a change found at an edge of either clock is dated to the last edge of its own.
+  logic [COUNTERS-1:0][31:0] snapshot_held;
+
+  for (genvar i = 0; i < COUNTERS; i++) begin : g_snapshot_held
+    assign snapshot_held[i] = dut.u_apb.u_counters.g_snapshot[i].held;
+  end
+
+  logic [COUNTERS-1:0][31:0] held_seen;
+  logic acknowledge_seen;
+  logic [2:0] control_seen;
+  logic request_seen;
+  realtime held_changed;
+  realtime acknowledge_changed;
+  realtime acknowledge_sampled;
+  realtime acknowledge_answered;
+  realtime control_changed;
+  realtime request_changed;
+  realtime request_sampled;
+  realtime request_answered;
+  realtime last_apb_edge;
+  realtime last_core_edge;
+  int snapshot_copies;
+  int snapshot_copies_in_clear;             // taken while the core end is cleared
+  int control_copies;
+  int control_copies_in_clear;              // taken while the APB end is cleared
+
+  task automatic date_crossing_changes();
+    if (snapshot_held != held_seen) begin
+      held_changed = last_core_edge;
+      held_seen = snapshot_held;
+    end
+    if (dut.u_apb.u_counters.snapshot_acknowledge != acknowledge_seen) begin
+      acknowledge_changed = last_core_edge;
+      acknowledge_seen = dut.u_apb.u_counters.snapshot_acknowledge;
+    end
+    if (dut.u_apb.u_registers.control_data != control_seen) begin
+      control_changed = last_apb_edge;
+      control_seen = dut.u_apb.u_registers.control_data;
+    end
+    if (dut.u_apb.u_registers.control_request != request_seen) begin
+      request_changed = last_apb_edge;
+      request_seen = dut.u_apb.u_registers.control_request;
+    end
+  endtask
+
+  // snapshot into the APB shadow
+  always @(posedge apb_clk) begin
+    date_crossing_changes();
+    if (core_judged && apb_judged && !finished && dut.u_apb.u_registers.shadow_enable &&
+        !dut.u_apb.u_registers.rst) begin
+      snapshot_copies++;
+      if (dut.u_apb.core_clear) snapshot_copies_in_clear++;
+      if (held_changed > acknowledge_answered || held_changed > last_apb_edge)
+        fail($sformatf("shadow copy at %0.2f ns of a snapshot changed at %0.2f ns, after the acknowledge toggle at %0.2f ns that it answers or the apb_clk edge at %0.2f ns",
+                       $realtime, held_changed, acknowledge_answered, last_apb_edge));
+    end
+    if (dut.u_apb.apb_clear) begin
+      acknowledge_answered = $realtime;
+      acknowledge_sampled = $realtime;
+    end else begin
+      acknowledge_answered = acknowledge_sampled;
+      acknowledge_sampled = acknowledge_changed;
+    end
+    last_apb_edge = $realtime;
+  end
+
+  // CTRL into the core
+  always @(posedge core_clk) begin
+    date_crossing_changes();
+    if (core_judged && apb_judged && !finished && dut.u_apb.u_counters.control_load) begin
+      control_copies++;
+      if (dut.u_apb.apb_clear) control_copies_in_clear++;
+      if (control_changed > request_answered || control_changed > last_core_edge)
+        fail($sformatf("core copy at %0.2f ns of control_data changed at %0.2f ns, after the request toggle at %0.2f ns that it answers or the core_clk edge at %0.2f ns",
+                       $realtime, control_changed, request_answered, last_core_edge));
+    end
+    if (dut.u_apb.core_clear) begin
+      request_answered = $realtime;
+      request_sampled = $realtime;
+    end else begin
+      request_answered = request_sampled;
+      request_sampled = request_changed;
+    end
+    last_core_edge = $realtime;
   end
 
   // Inputs change and outputs are sampled at the falling edge, clear of the edge the slice samples on.
@@ -1689,6 +1782,58 @@ module p2l_tb;
     if (value > expected_count[counter] || value < counter_history[counter][(cycle - 64 + HISTORY_DEPTH) % HISTORY_DEPTH])
       fail($sformatf("APB %s read %0d during traffic, expected between %0d and %0d", counter_name(counter), value,
                      counter_history[counter][(cycle - 64 + HISTORY_DEPTH) % HISTORY_DEPTH], expected_count[counter]));
+  endtask
+
+  // Reset pin edges, in core cycles
+  int core_fall_cycle;
+  int core_rise_cycle;
+  int apb_fall_cycle;
+  int apb_rise_cycle;
+
+  always @(negedge core_rst_n) core_fall_cycle = cycle;
+  always @(posedge core_rst_n) core_rise_cycle = cycle;
+  always @(negedge apb_rst_n) apb_fall_cycle = cycle;
+  always @(posedge apb_rst_n) apb_rise_cycle = cycle;
+
+  // A counter read must return a count the counter had from 8 apb_clk plus 8 core_clk periods before the start of
+  // its setup cycle on, less the 8 cycles an event takes to reach the counter. Through a core reset the counts from
+  // before the reset are also allowed, and through an APB reset 0.
+  task automatic read_counter_fresh(input int counter, output logic [31:0] value);
+    int span;
+    int setup;
+    int first;
+    int last;
+    bit found;
+    span = int'($ceil((8.5 * APB_PERIOD + 8.0 * core_period) / core_period)) + 8;
+    @(negedge apb_clk);
+    apb_psel = 1'b1;
+    apb_penable = 1'b0;
+    apb_pwrite = 1'b0;
+    apb_paddr = 12'h010 + 12'(4 * counter);
+    setup = cycle;
+    @(negedge apb_clk);
+    apb_penable = 1'b1;
+    while (apb_pready !== 1'b1) @(negedge apb_clk);
+    value = apb_prdata;
+    last = cycle;
+    @(negedge apb_clk);
+    apb_release();
+
+    first = setup - span;
+    found = value == 0 && apb_fall_cycle <= last && (apb_rst_n !== 1'b1 || apb_rise_cycle >= first);
+    if (core_fall_cycle <= last && (core_rst_n !== 1'b1 || core_rise_cycle >= first) && core_fall_cycle - span < first)
+      first = core_fall_cycle - span;
+    if (first < 1) first = 1;
+    if (last - first >= HISTORY_DEPTH) begin
+      fail($sformatf("bench error: APB %s read spans cycles %0d to %0d", counter_name(counter), first, last));
+      return;
+    end
+    for (int step = first; step <= last && !found; step++)
+      found = counter_history[counter][step % HISTORY_DEPTH] == value;
+    if (!found)
+      fail($sformatf("APB %s read %0d, set up in cycle %0d: not a count held from cycle %0d on (%0d then, %0d now)",
+                     counter_name(counter), value, setup, first, counter_history[counter][first % HISTORY_DEPTH],
+                     expected_count[counter]));
   endtask
 
   task automatic clear_errors(input logic [3:0] bits);
@@ -2914,6 +3059,161 @@ module p2l_tb;
     check_registers();
   endtask
 
+  // All-live segments at a map latency of 6 with responses in order, one a cycle. rl_ready is held low at several
+  // points of a segment while the map cache keeps answering, so the output queue is full when it rises.
+  task automatic run_rl_stall();
+    int points [6] = '{20, 64, 3, 100, 20, 120};
+    int lengths [6] = '{100, 100, 100, 100, 30, 100};
+    int ids [6];
+    int index;
+    int limit;
+    map_latency = 6;
+    foreach (ids[segment]) begin
+      ids[segment] = synthetic_victim(128, 0, 100, 0);
+      queue_victim(ids[segment]);
+    end
+    foreach (points[stall]) begin
+      index = ids[stall] % VICTIM_RING;
+      limit = cycle + 4000;
+      while (victim_relocated[index] < points[stall] && cycle < limit) @(posedge core_clk);
+      if (cycle >= limit) begin
+        fail($sformatf("rl_stall: segment %h never reached %0d entries", victim_segment[index], points[stall]));
+        return;
+      end
+      rl_ready_forced_low = 1;
+      wait_cycles(lengths[stall]);
+      rl_ready_forced_low = 0;
+    end
+    wait_idle(20000);
+    foreach (ids[segment])
+      if (victim_relocated[ids[segment] % VICTIM_RING] != 128)
+        fail($sformatf("rl_stall: segment %0d relocated %0d records", segment, victim_relocated[ids[segment] % VICTIM_RING]));
+    check_registers();
+  endtask
+
+  // APB resets of 40 to 110 ns at random phases while fb_cmp is offered two records every cycle. Each is followed by
+  // a read of APPENDED whose setup cycle starts 10 to 25 ns after the release, and two more back to back, which see
+  // the first snapshots.
+  task automatic run_apb_reset_counts();
+    localparam int TRIALS = 60;
+    logic [31:0] value;
+    int zeros;
+    int later_zeros;
+    int start;
+    int appended;
+    real rate;
+    ack_latency = 8;
+    rr_zones = 16;
+    rr_stagger = 8;
+    append_mode = 1;
+    zeros = 0;
+    later_zeros = 0;
+    wait_cycles(400);
+    start = cycle;
+    appended = expected_count[C_APPENDED];
+    for (int trial = 0; trial < TRIALS; trial++) begin
+      wait_cycles(random_range(60, 240));
+      #(0.05 + 0.1 * real'(random_range(0, 49)));
+      apb_rst_n = 1'b0;
+      #(0.1 * real'(random_range(400, 1100)));
+      apb_rst_n = 1'b1;
+      #(0.1 * real'(random_range(125, 224)));
+      read_counter_fresh(C_APPENDED, value);
+      if (value == 0) zeros++;
+      repeat (2) begin
+        read_counter_fresh(C_APPENDED, value);
+        if (value == 0) later_zeros++;
+      end
+    end
+    append_mode = 0;
+    rate = real'(expected_count[C_APPENDED] - appended) / real'(cycle - start);
+    $display("APB resets under appends: %0d first reads of APPENDED, %0d of them 0, and %0d of %0d later reads 0, at %0.2f records a cycle",
+             TRIALS, zeros, later_zeros, 2 * TRIALS, rate);
+    if (rate < 0.9) fail("bench error: APPENDED grew by less than 0.9 a cycle");
+    wait_idle(20000);
+    check_registers();
+  endtask
+
+  // APB resets with core_clk at twice the apb_clk period, stepped through one CTRL resend round that carries a value
+  // other than the reset value. Then core and APB resets at 0.1 ns steps across an apb_clk period under traffic,
+  // with APPENDED read back to back through each.
+  task automatic run_reset_phases();
+    logic [31:0] value;
+    logic [2:0] control;
+    logic request;
+    bit reading;
+    bit core;
+    real offset;
+    real nominal;
+    int reads;
+    map_latency = 40;
+    ack_latency = 20;
+    append_mode = 2;
+    host_pool_size = 128;
+    random_zones = 16;
+    close_percent = 3;
+    reads = 0;
+
+    // slow core_clk
+    nominal = core_period;
+    @(posedge core_clk);
+    core_period = 2.0 * APB_PERIOD;
+    wait_cycles(4);
+    for (int trial = 0; trial < 40; trial++) begin
+      control = 3'(trial % 7);
+      apb_write(12'h004, {29'h0, control});
+      repeat (2) begin
+        request = dut.u_apb.u_registers.control_request;
+        while (dut.u_apb.u_registers.control_request === request) @(posedge apb_clk);
+      end
+      #(0.05 + 1.3 * real'(trial));
+      apb_rst_n = 1'b0;
+      #(minimum_reset() + real'(trial % 5));
+      apb_rst_n = 1'b1;
+      wait_out_of_reset();
+      repeat (8) @(posedge apb_clk);
+    end
+    @(posedge core_clk);
+    core_period = nominal;
+    wait_cycles(4);
+
+    // nominal clocks
+    for (int trial = 0; trial < 100; trial++) begin
+      core = trial % 2 == 0;
+      offset = 0.05 + 0.1 * real'((trial / 2 * 17) % 50);
+      if (vic_queue.size() == 0) send_synthetic(random_range(40, 128), 0, 75, 5);
+      if (!core) apb_write(12'h004, {29'h0, 3'(trial % 7)});
+      wait_cycles(random_range(20, 120));
+      reading = 1;
+      fork
+        begin
+          @(posedge apb_clk);
+          #(offset);
+          if (core) core_rst_n = 1'b0;
+          else apb_rst_n = 1'b0;
+          #(minimum_reset() + real'(trial % 21));
+          if (core) core_rst_n = 1'b1;
+          else apb_rst_n = 1'b1;
+          wait_out_of_reset();
+          wait_cycles(80);
+          reading = 0;
+        end
+        while (reading) begin
+          read_counter_fresh(C_APPENDED, value);
+          reads++;
+        end
+      join
+    end
+
+    append_mode = 0;
+    wait_idle(30000);
+    check_registers();
+    $display("reset phases: %0d counter reads, %0d shadow copies (%0d with the core end cleared), %0d CTRL copies (%0d with the APB end cleared)",
+             reads, snapshot_copies, snapshot_copies_in_clear, control_copies, control_copies_in_clear);
+    if (snapshot_copies_in_clear == 0 || control_copies_in_clear == 0)
+      fail("bench error: no copy fell in the clear of the other end");
+  endtask
+
   // ------------------------------------------------------------------
   // MAIN
   // ------------------------------------------------------------------
@@ -2936,6 +3236,28 @@ module p2l_tb;
     release_edges = 10;
     readies_seen = '0;
     apb_control = 3'b111;
+    core_fall_cycle = 0;
+    core_rise_cycle = 0;
+    apb_fall_cycle = 0;
+    apb_rise_cycle = 0;
+    held_seen = '0;
+    acknowledge_seen = 1'b0;
+    control_seen = '0;
+    request_seen = 1'b0;
+    held_changed = 0;
+    acknowledge_changed = 0;
+    acknowledge_sampled = 0;
+    acknowledge_answered = 0;
+    last_apb_edge = 0;
+    control_changed = 0;
+    request_changed = 0;
+    request_sampled = 0;
+    request_answered = 0;
+    last_core_edge = 0;
+    snapshot_copies = 0;
+    snapshot_copies_in_clear = 0;
+    control_copies = 0;
+    control_copies_in_clear = 0;
 
     fb_cmp_valid = 1'b0;
     fb_cmp_data = '0;
@@ -3021,6 +3343,7 @@ module p2l_tb;
     victim_waits = 0;
     request_gaps = 0;
     rl_idle_total = 0;
+    rl_stall_cycle = 0;
     requests_seen = 0;
     race_armed = 0;
     race_fired = 0;
@@ -3077,6 +3400,9 @@ module p2l_tb;
       "errors": run_errors();
       "backpressure": run_backpressure();
       "random": run_random();
+      "rl_stall": run_rl_stall();
+      "apb_reset_counts": run_apb_reset_counts();
+      "reset_phases": run_reset_phases();
       default: fail($sformatf("unknown run %s", test_name));
     endcase
     for (int index = 0; index < VICTIM_RING; index++)
