@@ -75,10 +75,7 @@
       "+test=resets",
       "+test=errors",
       "+test=backpressure",
-      "+test=random +seed=1",
-      "+test=rl_stall",
-      "+test=apb_reset_counts",
-      "+test=reset_phases"
+      "+test=random +seed=1"
     ],
     "timescale": "1ns/1ps"
   },

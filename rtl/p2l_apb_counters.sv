@@ -129,4 +129,10 @@ module p2l_apb_counters (
     end
   end
 
+  // ASSERTIONS
+  // control_data holds still from the request toggle that a copy answers until the copy, which
+  // covers the two core_clk edges that carry the toggle through the synchronizer
+  a_control_stable : assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    control_load |-> (control_data == $past(control_data)) && ($past(control_data) == $past(control_data, 2)));
+
 endmodule

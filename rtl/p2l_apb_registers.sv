@@ -187,4 +187,10 @@ module p2l_apb_registers (
     end
   end
 
+  // ASSERTIONS
+  // The core's snapshot holds still from the acknowledge toggle that a copy answers until the
+  // copy, which covers the two apb_clk edges that carry the toggle through the synchronizer
+  a_snapshot_stable : assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    copy |-> (snapshot == $past(snapshot)) && ($past(snapshot) == $past(snapshot, 2)));
+
 endmodule

@@ -3,7 +3,7 @@
 BENCH_DESIGN ?= design.json
 BENCH_DIR ?= build/tb
 BENCH_RUNS := workload dr1_short dr2_order dr3_append dr4_refused dr5_core_reset dr7_crossing dr9_slow \
-              resets errors backpressure random rl_stall apb_reset_counts reset_phases
+              resets errors backpressure random
 BENCH_SEED ?= 1
 BENCH_JOBS ?= 4
 BENCH_RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("$(BENCH_DESIGN)"))["files"]))')

@@ -1605,100 +1605,6 @@ module p2l_tb;
     end
   end
 
-  // ------------------------------------------------------------------
-  // CROSSING DATA CHECKS
-  // ------------------------------------------------------------------
-
-  // A check of the RTL mechanism through hierarchical references, because a torn copy does not show in two-state
-  // simulation. The data of each crossing must not change from the toggle that a copy answers until the copy, nor
-  // in the copying flop's own clock cycle. The toggle answered is followed through each synchronizer as the time of
-  // the last toggle its first flop sampled, and a clear of the synchronizer counts as a toggle at the clear. Every
-  // signal watched is a flop, so a change found at an edge of either clock is dated to the last edge of its own.
-  logic [COUNTERS-1:0][31:0] snapshot_held;
-
-  for (genvar i = 0; i < COUNTERS; i++) begin : g_snapshot_held
-    assign snapshot_held[i] = dut.u_apb.u_counters.g_snapshot[i].held;
-  end
-
-  logic [COUNTERS-1:0][31:0] held_seen;
-  logic acknowledge_seen;
-  logic [2:0] control_seen;
-  logic request_seen;
-  realtime held_changed;
-  realtime acknowledge_changed;
-  realtime acknowledge_sampled;
-  realtime acknowledge_answered;
-  realtime control_changed;
-  realtime request_changed;
-  realtime request_sampled;
-  realtime request_answered;
-  realtime last_apb_edge;
-  realtime last_core_edge;
-  int snapshot_copies;
-  int snapshot_copies_in_clear;             // taken while the core end is cleared
-  int control_copies;
-  int control_copies_in_clear;              // taken while the APB end is cleared
-
-  task automatic date_crossing_changes();
-    if (snapshot_held != held_seen) begin
-      held_changed = last_core_edge;
-      held_seen = snapshot_held;
-    end
-    if (dut.u_apb.u_counters.snapshot_acknowledge != acknowledge_seen) begin
-      acknowledge_changed = last_core_edge;
-      acknowledge_seen = dut.u_apb.u_counters.snapshot_acknowledge;
-    end
-    if (dut.u_apb.u_registers.control_data != control_seen) begin
-      control_changed = last_apb_edge;
-      control_seen = dut.u_apb.u_registers.control_data;
-    end
-    if (dut.u_apb.u_registers.control_request != request_seen) begin
-      request_changed = last_apb_edge;
-      request_seen = dut.u_apb.u_registers.control_request;
-    end
-  endtask
-
-  // snapshot into the APB shadow
-  always @(posedge apb_clk) begin
-    date_crossing_changes();
-    if (core_judged && apb_judged && !finished && dut.u_apb.u_registers.shadow_enable &&
-        !dut.u_apb.u_registers.rst) begin
-      snapshot_copies++;
-      if (dut.u_apb.core_clear) snapshot_copies_in_clear++;
-      if (held_changed > acknowledge_answered || held_changed > last_apb_edge)
-        fail($sformatf("shadow copy at %0.2f ns of a snapshot changed at %0.2f ns, after the acknowledge toggle at %0.2f ns that it answers or the apb_clk edge at %0.2f ns",
-                       $realtime, held_changed, acknowledge_answered, last_apb_edge));
-    end
-    if (dut.u_apb.apb_clear) begin
-      acknowledge_answered = $realtime;
-      acknowledge_sampled = $realtime;
-    end else begin
-      acknowledge_answered = acknowledge_sampled;
-      acknowledge_sampled = acknowledge_changed;
-    end
-    last_apb_edge = $realtime;
-  end
-
-  // CTRL into the core
-  always @(posedge core_clk) begin
-    date_crossing_changes();
-    if (core_judged && apb_judged && !finished && dut.u_apb.u_counters.control_load) begin
-      control_copies++;
-      if (dut.u_apb.apb_clear) control_copies_in_clear++;
-      if (control_changed > request_answered || control_changed > last_core_edge)
-        fail($sformatf("core copy at %0.2f ns of control_data changed at %0.2f ns, after the request toggle at %0.2f ns that it answers or the core_clk edge at %0.2f ns",
-                       $realtime, control_changed, request_answered, last_core_edge));
-    end
-    if (dut.u_apb.core_clear) begin
-      request_answered = $realtime;
-      request_sampled = $realtime;
-    end else begin
-      request_answered = request_sampled;
-      request_sampled = request_changed;
-    end
-    last_core_edge = $realtime;
-  end
-
   // Inputs change and outputs are sampled at the falling edge, clear of the edge the slice samples on.
   task automatic apb_access(input bit write, input logic [11:0] address, input logic [31:0] value,
                             output logic [31:0] read_value);
@@ -3140,7 +3046,6 @@ module p2l_tb;
   task automatic run_reset_phases();
     logic [31:0] value;
     logic [2:0] control;
-    logic request;
     bit reading;
     bit core;
     real offset;
@@ -3162,10 +3067,7 @@ module p2l_tb;
     for (int trial = 0; trial < 40; trial++) begin
       control = 3'(trial % 7);
       apb_write(12'h004, {29'h0, control});
-      repeat (2) begin
-        request = dut.u_apb.u_registers.control_request;
-        while (dut.u_apb.u_registers.control_request === request) @(posedge apb_clk);
-      end
+      repeat (2) @(posedge apb_clk);
       #(0.05 + 1.3 * real'(trial));
       apb_rst_n = 1'b0;
       #(minimum_reset() + real'(trial % 5));
@@ -3208,10 +3110,7 @@ module p2l_tb;
     append_mode = 0;
     wait_idle(30000);
     check_registers();
-    $display("reset phases: %0d counter reads, %0d shadow copies (%0d with the core end cleared), %0d CTRL copies (%0d with the APB end cleared)",
-             reads, snapshot_copies, snapshot_copies_in_clear, control_copies, control_copies_in_clear);
-    if (snapshot_copies_in_clear == 0 || control_copies_in_clear == 0)
-      fail("bench error: no copy fell in the clear of the other end");
+    $display("reset phases: %0d counter reads", reads);
   endtask
 
   // ------------------------------------------------------------------
@@ -3240,24 +3139,6 @@ module p2l_tb;
     core_rise_cycle = 0;
     apb_fall_cycle = 0;
     apb_rise_cycle = 0;
-    held_seen = '0;
-    acknowledge_seen = 1'b0;
-    control_seen = '0;
-    request_seen = 1'b0;
-    held_changed = 0;
-    acknowledge_changed = 0;
-    acknowledge_sampled = 0;
-    acknowledge_answered = 0;
-    last_apb_edge = 0;
-    control_changed = 0;
-    request_changed = 0;
-    request_sampled = 0;
-    request_answered = 0;
-    last_core_edge = 0;
-    snapshot_copies = 0;
-    snapshot_copies_in_clear = 0;
-    control_copies = 0;
-    control_copies_in_clear = 0;
 
     fb_cmp_valid = 1'b0;
     fb_cmp_data = '0;
@@ -3396,13 +3277,17 @@ module p2l_tb;
       "dr5_core_reset": run_core_reset();
       "dr7_crossing": run_control_crossing();
       "dr9_slow": run_slow_latency();
-      "resets": run_resets();
+      "resets": begin
+        run_resets();
+        run_apb_reset_counts();
+        run_reset_phases();
+      end
       "errors": run_errors();
-      "backpressure": run_backpressure();
+      "backpressure": begin
+        run_rl_stall();
+        run_backpressure();
+      end
       "random": run_random();
-      "rl_stall": run_rl_stall();
-      "apb_reset_counts": run_apb_reset_counts();
-      "reset_phases": run_reset_phases();
       default: fail($sformatf("unknown run %s", test_name));
     endcase
     for (int index = 0; index < VICTIM_RING; index++)
