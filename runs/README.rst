@@ -86,6 +86,16 @@ R53    be5c94f     record PASS,    see rec.   0          see rec.   0         0 
                    all three
 R54    e38c183     release PASS,   see rec.   0          see rec.   0         0      see rec.   `r44_release_1_5.rst`
                    all three
+R55    c25b6fa     routed, GDS,    +68.1      0          +10.1      0         0      n/a        `r55_release_1_6.rst`
+                   ECO
+R56    c25b6fa     sign-off,       n/a        n/a        n/a        0         n/a    n/a        `r55_release_1_6.rst`
+                   stopped
+R57    b0042fb     record,         n/a        n/a        n/a        n/a       n/a    n/a        `r55_release_1_6.rst`
+                   stopped: bench
+R58    922d52c     record PASS,    +68.0 so   0          +10.1 so   0         0      21,541     `r55_release_1_6.rst`
+                   both
+R59    6fb1fa4     release, no     see rec.   n/a        n/a        n/a       n/a    n/a        `r55_release_1_6.rst`
+                   verdict yet
 =====  ==========  ==============  =========  =========  =========  ========  =====  =========  =========================
 
 Area is the standard-cell and macro area (synthesis), or the placed area with
@@ -135,3 +145,11 @@ of the three levels side by side, stopped by the out-of-memory killer, R51
 A1's release bars alone, R52 a release call stopped to keep the order record
 then release, R53 the record of all three levels from one make signoff
 call, and R54 the release bars of all three levels from the next.
+
+R55 to R59 are release 1.6 (revision B0, a new layout from RTL with three
+repairs and A1's function): R55 the build from an empty folder, with the
+clock tree stage's lockup-latch leaves and the ECO stage's wiring faults
+mended on the way, R56 a sign-off run of the frozen design stopped to start
+the record, R57 a record call stopped on the bench's breach of sign-off's
+bench rules, R58 the record of both levels from one make signoff call, and
+R59 the release bars from the next.
