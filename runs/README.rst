@@ -94,8 +94,8 @@ R57    b0042fb     record,         n/a        n/a        n/a        n/a       n/
                    stopped: bench
 R58    922d52c     record PASS,    +68.0 so   0          +10.1 so   0         0      21,541     `r55_release_1_6.rst`
                    both
-R59    6fb1fa4     release, no     see rec.   n/a        n/a        n/a       n/a    n/a        `r55_release_1_6.rst`
-                   verdict yet
+R59    6fb1fa4     release PASS,   see rec.   n/a        n/a        n/a       n/a    n/a        `r55_release_1_6.rst`
+                   both
 =====  ==========  ==============  =========  =========  =========  ========  =====  =========  =========================
 
 Area is the standard-cell and macro area (synthesis), or the placed area with

@@ -150,8 +150,22 @@ Runs
       ECO frozen: cells_added 0, cells_removed 0, cells_resized 548,
         cells_moved 0, nets_rerouted 1558
 
-* R59: ``make signoff SIGNOFF_FLAGS=--release THREADS=4`` on 6fb1fa4, on
-  R55's layouts; no verdict in this commit.
+* R59: ``make signoff SIGNOFF_FLAGS=--release THREADS=4`` on 6fb1fa4 (the
+  record of R58 committed), on R55's layouts. SIGNOFF PASS on both levels,
+  the record check included, and the project's own checks passed on both
+  layouts again (EQUIVALENT twice, scan shift 24 of 24 twice). The ECO's run
+  took 1 hour 45 minutes and the frozen design's 2 hours 2 minutes, side by
+  side::
+
+      SIGNOFF PASS p2l_engine: 29 passed; not applicable: frozen, antenna,
+        rebuilt, levels, faults
+      SIGNOFF PASS p2l_engine_eco: 30 passed; not applicable: antenna,
+        rebuilt, levels, faults
+      PASS  record       19 of 19 items passed          (each level)
+
+  Every figure equals R58's: setup at SS +68.0 / +65.4 ps, hold at FF
+  +10.1 / +10.7 ps, power 73.03 / 73.44 mW, mutants 29 of 30 and control 19
+  of 20 on each level.
 
 Against release 1.5 (R53), by the sign-off command:
 
@@ -189,7 +203,9 @@ two hold buffers on the ``rl_ready`` input take 125 ps of it::
              1238.0   data required time
      104.0   slack (MET)
 
-Not checked: the same path on the ECO alone. The frozen design's clock skew
+Not checked: the same path on the ECO alone, and a second build from an
+empty folder (R55's layouts come from stages run again after the two
+mends, each from its saved input). The frozen design's clock skew
 of release 1.5 is not in this record.
 
 The protocol models (``make model``, outside CI) do not model the new hold of
