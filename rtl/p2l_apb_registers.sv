@@ -27,7 +27,7 @@ module p2l_apb_registers (
 );
 
   localparam int COUNTERS = 10;
-  localparam logic [31:0] IDENTIFIER = 32'h5032_4C03;
+  localparam logic [31:0] IDENTIFIER = 32'h5032_4C04;
   localparam logic [9:0] WORD_ID = 10'h000;
   localparam logic [9:0] WORD_CTRL = 10'h001;
   localparam logic [9:0] WORD_ERR = 10'h002;
@@ -50,6 +50,7 @@ module p2l_apb_registers (
   logic                      capture;
   logic                      requested;
   logic                      copy;
+  logic                      core_restarted;           // core reset seen, no copy since
   logic                      shadow_enable;
   logic [COUNTERS-1:0]       shadow_clk;
   logic [COUNTERS-1:0][31:0] shadow;
@@ -152,10 +153,27 @@ module p2l_apb_registers (
   end
 
   // ERR
-  assign error_set[0] = copy && (snapshot[CRC_ERRORS] != shadow[CRC_ERRORS]);
-  assign error_set[1] = copy && (snapshot[UNEXPECTED_TAGS] != shadow[UNEXPECTED_TAGS]);
-  assign error_set[2] = copy && (snapshot[UNMATCHED_ACKS] != shadow[UNMATCHED_ACKS]);
-  assign error_set[3] = copy && (snapshot[BAD_FRAMES] != shadow[BAD_FRAMES]);
+  // The first copy after a core reset already holds the counts since the
+  // reset, which may equal the old shadow. A core reset clears every counter,
+  // so that copy changes any counter whose shadow is not zero.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      core_restarted <= 1'b0;
+    end else if (clear) begin
+      core_restarted <= 1'b1;
+    end else if (copy) begin
+      core_restarted <= 1'b0;
+    end
+  end
+
+  assign error_set[0] = copy && (snapshot[CRC_ERRORS] != shadow[CRC_ERRORS] ||
+                                 core_restarted && shadow[CRC_ERRORS] != '0);
+  assign error_set[1] = copy && (snapshot[UNEXPECTED_TAGS] != shadow[UNEXPECTED_TAGS] ||
+                                 core_restarted && shadow[UNEXPECTED_TAGS] != '0);
+  assign error_set[2] = copy && (snapshot[UNMATCHED_ACKS] != shadow[UNMATCHED_ACKS] ||
+                                 core_restarted && shadow[UNMATCHED_ACKS] != '0);
+  assign error_set[3] = copy && (snapshot[BAD_FRAMES] != shadow[BAD_FRAMES] ||
+                                 core_restarted && shadow[BAD_FRAMES] != '0);
   assign error_clear = (write && word == WORD_ERR) ? pwdata[3:0] : 4'd0;
 
   always_ff @(posedge clk) begin

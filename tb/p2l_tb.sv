@@ -9,7 +9,7 @@ module p2l_tb;
   localparam int NEVER = 32'h7fffffff;
   localparam int RESET_DELAY = 4;           // edges from a sampled reset level to the outputs
   localparam real APB_PERIOD = 5.0;
-  localparam logic [31:0] ID_VALUE = 32'h50324C03;
+  localparam logic [31:0] ID_VALUE = 32'h50324C04;
   localparam int MAX_REPORTED = 30;
 
   // LAST RECORDS OF A SHAPED VICTIM
@@ -2356,6 +2356,54 @@ module p2l_tb;
       for (int segment = 0; segment < 2; segment++) send_synthetic(random_range(121, 128), segment, 80, 0);
       wait_idle(30000);
     end
+    check_registers();
+    core_reset_errors();
+  endtask
+
+  task automatic unmatched_acks(input int count);
+    for (int ack = 0; ack < count; ack++) inject_ack(40'hFF_FFF0_0000 + 40'(ack), 16'd3);
+  endtask
+
+  // The first snapshot after a core reset can hold the same count as the shadow, so ERR must not rely on a
+  // difference. The acknowledgments are raised right after the release and are all counted before that snapshot.
+  task automatic core_reset_errors();
+    pulse_core_reset(minimum_reset());
+    wait_out_of_reset();
+    wait_idle(2000);
+    settle_and_clear_errors();
+
+    // counted back to the old value
+    unmatched_acks(6);
+    wait_idle(2000);
+    repeat (12) @(posedge apb_clk);
+    apb_expect(12'h02c, 32'd6, "UNMATCHED_ACKS before the core reset");
+    clear_errors(4'h4);
+    apb_expect(12'h008, 32'h0, "ERR after clearing UNMATCHED_ACKS");
+    pulse_core_reset(minimum_reset());
+    unmatched_acks(6);
+    wait_out_of_reset();
+    wait_idle(2000);
+    repeat (12) @(posedge apb_clk);
+    apb_expect(12'h02c, 32'd6, "UNMATCHED_ACKS counted back to 6 after the core reset");
+    apb_expect(12'h008, 32'h4, "ERR after a core reset that counted UNMATCHED_ACKS back to 6");
+    check_registers();
+
+    // nonzero before, nothing after
+    clear_errors(4'h4);
+    pulse_core_reset(minimum_reset());
+    wait_out_of_reset();
+    wait_idle(2000);
+    repeat (12) @(posedge apb_clk);
+    apb_expect(12'h008, 32'h4, "ERR after a core reset that cleared UNMATCHED_ACKS");
+    check_registers();
+
+    // zero before, nothing after
+    clear_errors(4'h4);
+    pulse_core_reset(minimum_reset());
+    wait_out_of_reset();
+    wait_idle(2000);
+    repeat (12) @(posedge apb_clk);
+    apb_expect(12'h008, 32'h0, "ERR after a core reset with every error counter at 0");
     check_registers();
   endtask
 
