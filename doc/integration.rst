@@ -180,30 +180,35 @@ Clocks and resets
 Revisions
 =========
 
-Three revisions of the block exist. A1 is a metal revision on A0's base layers,
-with A0's pins and outline. B0 has new base layers. All three have the same
-ports and port budgets. Software tells them apart by the low byte of ID
-(0x000): 0x01 is A0, 0x02 is A1 and 0x03 is B0. The upper 24 bits, 0x50324C,
-are the same in all three.
+Four revisions of the block exist. A1 is a metal revision on A0's base layers,
+with A0's pins and outline. B0 and C0 have new base layers. All four have the
+same ports and port budgets. Software tells them apart by the low byte of ID
+(0x000): 0x01 is A0, 0x02 is A1, 0x03 is B0 and 0x04 is C0. The upper 24 bits,
+0x50324C, are the same in all four.
 
-* On A1 and B0, a transfer to an address with no register, or a write to ID or
+* On A1, B0 and C0, a transfer to an address with no register, or a write to ID or
   a counter, ends with ``apb_pslverr`` high in its access cycle. The APB
   interconnect must pass the error to the master, and a driver should treat it
   as a fault of its own access. The transfer changes no register either way.
 * On A0, ``apb_pslverr`` is tied low and such a transfer reads 0. A driver that
   must serve every revision reads ID first and relies on the error response
   only where the low byte is 0x02 or higher.
-* On B0, ``mc_rsp_ready`` is low while a word waits in the output queue, so
-  while ``rl`` is stalled responses wait at the map cache sooner than on A0 and
-  A1. The ``rl`` latency of ``interface.rst`` then holds after a stall, which
+* On B0 and C0, ``mc_rsp_ready`` is low while a word waits in the output
+  queue, so while ``rl`` is stalled responses wait at the map cache sooner than
+  on A0 and A1. The ``rl`` latency of ``interface.rst`` then holds after a stall, which
   on A0 and A1 it may not.
-* On B0, the counters read 0 after an APB reset until the first snapshot
+* On B0 and C0, the counters read 0 after an APB reset until the first snapshot
   requested after the reset arrives, and the first snapshot after a core reset
   holds the counts since the reset. On A0 and A1 the first counts after an APB
   reset can be a snapshot from before the reset, and those after a core reset
   can be torn between old and cleared values.
+* On B0, an ERR bit can stay clear after a core reset when the errors counted
+  since the reset bring its counter back to the value it had before. A driver
+  that must serve B0 and uses ERR to learn of errors after a core reset should
+  also compare the error counters with the values it read before the reset. On
+  A0, A1 and C0 the bit sets.
 * Nothing else in the register map, the streaming ports or the core domain
-  differs between the three.
+  differs between the four.
 
 Hand-off views
 ==============

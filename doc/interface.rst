@@ -207,7 +207,7 @@ Ports
      - out
      - 1
      - APB
-     - error response (A1, B0), always 0 in A0
+     - error response (A1, B0, C0), always 0 in A0
    * - ``scan_en``
      - in
      - 1
@@ -462,7 +462,7 @@ transfer also signals an error depends on the revision (see Revisions).
      - RO
      - 0x50324C0R
      - constant; the low byte R is the revision (0x01 in A0, 0x02 in A1,
-       0x03 in B0)
+       0x03 in B0, 0x04 in C0)
      -
    * - 0x004
      - CTRL
@@ -546,30 +546,36 @@ Revisions
 
 Revision A0 is the first base-layer design. A1 is a metal revision of A0 that
 keeps every cell and changes only signal wiring. B0 has new base layers, built
-from RTL that has A1's APB behaviour and three repairs. The ports, timing budgets
-and throughput are the same in all three.
+from RTL that has A1's APB behaviour and three repairs. C0 has new base layers
+again, built from B0's RTL with one more repair to ERR after a core reset. The
+ports, timing budgets and throughput are the same in all four.
 
 .. list-table::
    :header-rows: 1
-   :widths: 28 24 24 24
+   :widths: 24 19 19 19 19
 
    * - Item
      - A0
      - A1
      - B0
+     - C0
    * - ID
      - 0x50324C01
      - 0x50324C02
      - 0x50324C03
+     - 0x50324C04
    * - ``apb_pslverr``, transfer to a word with no register (read or write)
      - 0
+     - 1 in the access cycle
      - 1 in the access cycle
      - 1 in the access cycle
    * - ``apb_pslverr``, write to ID or a counter
      - 0
      - 1 in the access cycle
      - 1 in the access cycle
+     - 1 in the access cycle
    * - ``apb_pslverr``, any other cycle
+     - 0
      - 0
      - 0
      - 0
@@ -577,20 +583,29 @@ and throughput are the same in all three.
      - as output credits allow
      - as output credits allow
      - low
+     - low
    * - ``rl`` bound under Latency, after a stall of ``rl``
      - can be missed
      - can be missed
+     - met
      - met
    * - First shadow copy after an APB reset
      - can be the last snapshot from before the reset
      - can be the last snapshot from before the reset
      - a snapshot requested after the reset, counters read 0 until it arrives
+     - as B0
    * - First shadow copy after a core reset
      - can be torn between the old and the cleared counts
      - can be torn between the old and the cleared counts
      - the cleared counters and any events counted since
+     - as B0
+   * - ERR after a core reset, error counter not zero before it
+     - set
+     - set
+     - stays clear when the counts since the reset equal the old value
+     - set
 
-In A1 and B0, ``apb_pslverr`` is high in the access cycle (``apb_psel``,
+In A1, B0 and C0, ``apb_pslverr`` is high in the access cycle (``apb_psel``,
 ``apb_penable`` and ``apb_pready`` high) of a transfer to an address that
 holds no register, and of a write to a read-only register (ID and the ten
 counters). CTRL (0x004) and ERR (0x008) are the only writable registers, and
@@ -631,6 +646,9 @@ an event at most 8 ``core_clk`` cycles after that step.
 
 An ERR bit is set when a shadow update changes its counter, and is cleared by
 writing 1 to it. When a set and a clear meet in one cycle, the bit stays set.
+A core reset clears every counter, so the first shadow update after it sets the
+bit of each error counter that was not zero before the reset, even when the
+events counted since bring the counter back to its old value.
 
 Latency
 =======

@@ -470,12 +470,16 @@ toggle, and the APB half's ``control_data`` only with its request toggle.
   ends with the register's value after a write or a reset of either domain.
 
 ERR bits are set by the APB half when a snapshot update changes the matching
-counter.
+counter. The APB half also keeps a flag that a clear of the handshake without an
+APB reset (a core reset seen there) sets and the next copy clears. At that copy
+the bit of every error counter whose shadow is not zero sets as well, because
+the core reset cleared the counter, even when the events counted since bring it
+back to the shadow's value.
 
 The read data is selected from the live address and loaded into the
 ``prdata`` register at the end of the setup cycle. ``apb_pslverr`` is decoded
 from the live address, ``apb_pwrite``, select, enable and ``apb_pready`` in the
-access cycle. ID's low byte is 0x03, revision B0 (``interface.rst``,
+access cycle. ID's low byte is 0x04, revision C0 (``interface.rst``,
 Revisions).
 
 Wrappers
@@ -1281,7 +1285,7 @@ A1 was a metal revision of A0's ECO layout. It added the APB error response
 and the revision in ID's low byte on spare cells, with A0's base layers
 unchanged. Its patches, scripts and level configuration are kept under
 ``eco/a1/`` and run at commit e38c183 (release 1.5), not at the current
-commit, and are outside the build and CI. B0 carries its function in
+commit, and are outside the build and CI. B0 and C0 carry its function in
 ``rtl/``.
 
 RTL freeze
@@ -1318,3 +1322,9 @@ failing test, and its run record names it.
   the APB half could be copying it, so the snapshot register, and likewise the
   APB half's control data, are no longer reset. The same change brings A1's
   error response and ID 0x50324C03 into ``rtl/``.
+* Revision C0 repairs ERR after a core reset, shown by a test of the testbench
+  that fails on B0's RTL (``runs/r60_release_1_7.rst``). B0 compared the first
+  snapshot after a core reset with the old shadow, so an ERR bit stayed clear
+  when the errors counted since the reset brought its counter back to the old
+  value. The first copy after a core reset now also sets the bit of every error
+  counter whose shadow is not zero. ID is 0x50324C04.
