@@ -153,3 +153,7 @@ mended on the way, R56 a sign-off run of the frozen design stopped to start
 the record, R57 a record call stopped on the bench's breach of sign-off's
 bench rules, R58 the record of both levels from one make signoff call, and
 R59 the release bars from the next.
+
+R60 to R62 are release 1.7 (revision C0, a new layout from RTL with the repair
+of ERR after a core reset): R60 the build, R61 the record of both levels from
+one make signoff call, and R62 the release bars from the next.
