@@ -599,7 +599,7 @@ ports, timing budgets and throughput are the same in all four.
      - can be torn between the old and the cleared counts
      - the cleared counters and any events counted since
      - as B0
-   * - ERR after a core reset, error counter not zero before it
+   * - ERR after a core reset, shadow of an error counter not zero
      - set
      - set
      - stays clear when the counts since the reset equal the old value
@@ -647,8 +647,10 @@ an event at most 8 ``core_clk`` cycles after that step.
 An ERR bit is set when a shadow update changes its counter, and is cleared by
 writing 1 to it. When a set and a clear meet in one cycle, the bit stays set.
 A core reset clears every counter, so the first shadow update after it sets the
-bit of each error counter that was not zero before the reset, even when the
-events counted since bring the counter back to its old value.
+bit of each error counter whose shadow is not zero, even when the events
+counted since bring the counter back to its old value. An event that a counter
+held less than 8 ``apb_clk`` plus 8 ``core_clk`` periods before ``core_rst_n``
+falls can be cleared before it reaches the shadow, and then sets no bit.
 
 Latency
 =======
