@@ -3014,11 +3014,14 @@ module p2l_tb;
   endtask
 
   // All-live segments at a map latency of 6 with responses in order, one a cycle. rl_ready is held low at several
-  // points of a segment while the map cache keeps answering, so the output queue is full when it rises.
+  // points of a segment while the map cache keeps answering, so the output queue is full when it rises. The last two
+  // segments stall rl for 1 to 3 cycles at a time: rl_ready rises again while words wait in the queue and responses
+  // still arrive, and each response accepted from then on must meet the 5-cycle bound.
   task automatic run_rl_stall();
-    int points [6] = '{20, 64, 3, 100, 20, 120};
-    int lengths [6] = '{100, 100, 100, 100, 30, 100};
-    int ids [6];
+    int stalled [14] = '{0, 1, 2, 3, 4, 5, 6, 6, 6, 6, 7, 7, 7, 7};
+    int points [14] = '{20, 64, 3, 100, 20, 120, 10, 40, 70, 100, 15, 50, 80, 110};
+    int lengths [14] = '{100, 100, 100, 100, 30, 100, 2, 1, 3, 2, 2, 3, 1, 2};
+    int ids [8];
     int index;
     int limit;
     map_latency = 6;
@@ -3027,7 +3030,7 @@ module p2l_tb;
       queue_victim(ids[segment]);
     end
     foreach (points[stall]) begin
-      index = ids[stall] % VICTIM_RING;
+      index = ids[stalled[stall]] % VICTIM_RING;
       limit = cycle + 4000;
       while (victim_relocated[index] < points[stall] && cycle < limit) @(posedge core_clk);
       if (cycle >= limit) begin
